@@ -90,10 +90,11 @@ test: $(MACRO_LIBS)
 early: $(EARLY_INPUT) $(MACRO_LIBS)
 	$(SIGNOFF) run $(CONFIG) --early $(EARLY_INPUT)
 
-# Every result is rebuilt first. The project's own checks run whatever the verdict, checks that others
-# have yet to add are named as left out, and the target fails if any part failed. The sign-off itself
+# Every result is rebuilt first. The project's own checks and the hand-off views follow whatever the
+# verdict, checks that others have yet to add are named as left out, and the target fails if any part
+# failed. The sign-off itself
 # runs in a recipe of its own, so that make -n prints it rather than running it.
-PROJECT_CHECKS  := check-floorplan-final vt-share
+PROJECT_CHECKS  := check-floorplan-final vt-share eqcheck views
 OPTIONAL_CHECKS := scan-sim xsim port-skew
 SIGNOFF_FAILED  := $(LAYOUT_DIR)/signoff.failed
 

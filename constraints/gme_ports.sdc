@@ -1,5 +1,9 @@
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views for integration leave out the driving cell, because a model written with it counts
+# the driver's delay into every arc from the clock port.
+if {![info exists gme_port_drivers] || $gme_port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # BUDGETS

@@ -177,3 +177,44 @@ doc/layout.png: $(LAYOUT_DIR)/6_finish.def flow/picture.tcl
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF='$<' PICTURE_FILE='$@' PICTURE_WIDTH=480 $(LAYOUT_ENV) \
 	  $(PICTURE_TOOL) -gui -no_init flow/picture.tcl > $(LAYOUT_DIR)/readme_png.log 2>&1 && test -s $@ \
 	  || { tail -20 $(LAYOUT_DIR)/readme_png.log; rm -f $@; exit 1; }
+
+# HAND-OFF VIEWS
+# GDS, abstract, netlist and parasitics of the finished layout, the constraints of both modes, and a
+# timing model at SS and at FF. Each session reads one corner's Liberty.
+VIEWS_DIR  ?= build/views
+VIEW_FILES  = $(addprefix $(VIEWS_DIR)/,gme.gds gme.lef gme.v gme.spef gme_func.sdc gme_shift.sdc gme_ss.lib gme_ff.lib)
+VIEW_RUN    = LAYOUT_DIR='$(LAYOUT_DIR)' VIEWS_DIR='$(VIEWS_DIR)' PLATFORM_DIR='$(PLATFORM_DIR)'
+
+.PHONY: views
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/gme.gds: $(LAYOUT_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/gme.v: $(LAYOUT_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/gme.lef $(VIEWS_DIR)/gme.spef &: $(LAYOUT_DIR)/6_finish.odb flow/views.tcl $(LAYOUT_SDC_ALL)
+	@mkdir -p $(@D)
+	@echo "views: abstract and parasitics -> $(VIEWS_DIR)"
+	@$(VIEW_RUN) VIEW_STEP=abstract VIEW_NAME=gme VIEW_SDC=constraints/gme_func.sdc VIEW_LIB_FILES='$(LAYOUT_SLOW_LIBS)' \
+	  $(PNR) -log $(VIEWS_DIR)/abstract.log flow/views.tcl > /dev/null && test -s $(VIEWS_DIR)/gme.lef && test -s $(VIEWS_DIR)/gme.spef \
+	  || { tail -20 $(VIEWS_DIR)/abstract.log; rm -f $(VIEWS_DIR)/gme.lef $(VIEWS_DIR)/gme.spef; exit 1; }
+
+$(VIEWS_DIR)/gme_%.sdc: $(LAYOUT_DIR)/6_finish.odb flow/views.tcl $(LAYOUT_SDC_ALL)
+	@mkdir -p $(@D)
+	@echo "views: $* constraints -> $@"
+	@$(VIEW_RUN) VIEW_STEP=sdc VIEW_NAME=gme_$* VIEW_SDC=constraints/gme_$*.sdc VIEW_LIB_FILES='$(LAYOUT_SLOW_LIBS)' \
+	  $(PNR) -log $(VIEWS_DIR)/sdc_$*.log flow/views.tcl > /dev/null && test -s $@ \
+	  || { tail -20 $(VIEWS_DIR)/sdc_$*.log; rm -f $@; exit 1; }
+
+VIEW_LIBS_ss = $(LIB_SS) $(LIB_SS_SLVT) $(MACRO_LIBS)
+VIEW_LIBS_ff = $(LIB_FF) $(LIB_FF_SLVT) $(MACRO_LIBS)
+
+$(VIEWS_DIR)/gme_ss.lib $(VIEWS_DIR)/gme_ff.lib: $(VIEWS_DIR)/gme_%.lib: $(VIEWS_DIR)/gme.spef flow/views.tcl $(LAYOUT_SDC_ALL)
+	@echo "views: timing model at $* -> $@"
+	@$(VIEW_RUN) VIEW_STEP=timing VIEW_NAME=gme_$* VIEW_SDC=constraints/gme_views.sdc VIEW_LIB_FILES='$(VIEW_LIBS_$*)' \
+	  $(PNR) -log $(VIEWS_DIR)/timing_$*.log flow/views.tcl > /dev/null && test -s $@ \
+	  || { tail -20 $(VIEWS_DIR)/timing_$*.log; rm -f $@; exit 1; }

@@ -1,0 +1,12 @@
+set_units -time ps -capacitance fF
+set gme_mode func
+set gme_clock_period 889
+set gme_port_drivers 0
+
+source constraints/gme_clock.sdc
+
+# MODE
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/gme_derate.sdc
+source constraints/gme_ports.sdc
