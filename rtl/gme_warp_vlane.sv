@@ -70,8 +70,7 @@ module gme_warp_vlane
   // so no carry runs along a word until the final add.
   logic [BITS-1:0] level_a [0:ROWS-1];
   logic [BITS-1:0] part_q [0:7];
-  logic [BITS-1:0] tree_sum;
-  logic [BITS-1:0] tree_carry;
+  logic [BITS-1:0] level_b [0:7];
   logic [BITS-1:0] sum_q;
   logic [BITS-1:0] carry_q;
 
@@ -111,10 +110,7 @@ module gme_warp_vlane
     end
   end
 
-  // The second tree works in a local array, so that no signal of the module is another
-  // name for a register of part_q, and the registers keep one name each for the proof.
   always_comb begin
-    logic [BITS-1:0] level_b [0:7];
     logic [BITS-1:0] a;
     logic [BITS-1:0] b;
     logic [BITS-1:0] c;
@@ -142,13 +138,11 @@ module gme_warp_vlane
       end
       count = next;
     end
-    tree_sum   = level_b[0];
-    tree_carry = level_b[1];
   end
 
   always_ff @(posedge clk) begin
-    sum_q   <= tree_sum;
-    carry_q <= tree_carry;
+    sum_q   <= level_b[0];
+    carry_q <= level_b[1];
   end
 
 
