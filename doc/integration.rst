@@ -3,7 +3,7 @@ Brezno-GME integration notes
 
 Brezno-GME is delivered as one flat hard macro. ``make views`` writes the views
 that the core integrator receives into ``build/views``, from the finished layout
-of ``make layout``. The figures below come from run 006_final unless a run is named.
+of ``make layout``. The figures below come from the sign-off run 008_release.
 
 Views
 -----
@@ -42,30 +42,29 @@ The macro is an L inside a 228.5 x 228.5 um box. The notch in the northeast
 no cells, pins, wires or supply straps of ours. The LEF gives the full box as
 its size, and the notch is free of blockages.
 
-==================================  =======  ========  ==============================
-Pins                                Edge     Layer     Position (um)
-==================================  =======  ========  ==============================
-``s_axis_tdata[255:0]``             West     M4        y 5.0 to 127.4
-``s_axis_tvalid``, ``s_axis_tlast``  West     M4        y 127.8 and 128.3
-``s_axis_tready``                   West     M4        y 128.8
-``rst_n``, ``scan_en``              West     M4        y 129.2 and 129.7
-``scan_in[15:0]``                   West     M4        y 130.2 to 137.1
-``clk``                             West     M4        y 114.2
-``m_axis_tdata[63:0]``              South    M5        x 147.8 to 189.2
-``m_axis_tvalid``, ``m_axis_tlast``  South    M5        x 167.9 and 169.2
-``m_axis_tready``                   South    M5        x 168.5
-``scan_out[15:0]``                  South    M5        x 142.8 to 194.2
-==================================  =======  ========  ==============================
+=======================================  =====  =====  ===================
+Pins                                     Edge   Layer  Position (um)
+=======================================  =====  =====  ===================
+``s_axis_tdata[255:0]``                  West   M4     y 5.0 to 127.4
+``s_axis_tvalid``, ``s_axis_tlast``      West   M4     y 127.8 and 128.3
+``s_axis_tready``                        West   M4     y 128.8
+``rst_n``, ``scan_en``                   West   M4     y 129.2 and 129.7
+``scan_in[15:0]``                        West   M4     y 130.2 to 137.1
+``clk``                                  West   M4     y 114.2
+``m_axis_tdata[63:0]``                   South  M5     x 147.8 to 189.2
+``m_axis_tvalid``, ``m_axis_tlast``      South  M5     x 167.9 and 169.2
+``m_axis_tready``                        South  M5     x 168.5
+``scan_out[15:0]``                       South  M5     x 142.8 to 194.2
+=======================================  =====  =====  ===================
 
 Supply
 ------
 
 ``VDD`` and ``VSS`` are pins on the M9 straps, 1.6 um wide and alternating every
 5 um across the L. The grid was judged with feed points on M9 under a bump array
-of 50 um pitch for each rail, which gave 1.30% static drop at TT in the sign-off
-run of ``runs/007_signoff.rst``. A top that feeds the straps more sparsely must
-judge the drop again. Signals inside the macro use M1 to M7, and M8 and M9
-carry only its grid.
+of 50 um pitch for each rail, which gave 1.30% static drop at TT. A top that
+feeds the straps more sparsely must judge the drop again. Signals inside the
+macro use M1 to M7, and M8 and M9 carry only its grid.
 
 Clock and port timing
 ---------------------
@@ -75,15 +74,15 @@ delay is 287 to 319 ps at SS (mean 301 ps) and 169 to 196 ps at FF (mean 182
 ps). Every port register lies within 30 ps of the mean arrival, and the port
 budgets count from that mean:
 
-=====================================  ===================  =================
-Ports                                  Maximum delay (ps)   Minimum delay (ps)
-=====================================  ===================  =================
-``s_axis_tdata``, ``tvalid``, ``tlast`` input delay 400      0
-``s_axis_tready``                      output delay 440     0
-``m_axis_tdata``, ``tvalid``, ``tlast`` output delay 470     0
-``m_axis_tready``                      input delay 490      0
-Scan ports, and every port in shift    40% of the period    0
-=====================================  ===================  =================
+==========================================  ================  ================
+Ports                                       Maximum (ps)      Minimum (ps)
+==========================================  ================  ================
+``s_axis_tdata``, ``tvalid``, ``tlast``     input 400         0
+``s_axis_tready``                           output 440        0
+``m_axis_tdata``, ``tvalid``, ``tlast``     output 470        0
+``m_axis_tready``                           input 490         0
+Scan ports, and every port in shift mode    40% of a period   0
+==========================================  ================  ================
 
 With ideal input edges, as in the FF model, the worst hold slack from a
 ``scan_in`` pin is -1.1 ps against the minimum input delay of 0 ps. With the
