@@ -9,9 +9,13 @@ edge and results leave on a 64-bit AXI4-Stream on the south edge.
 
 ![Routed layout](doc/layout.png)
 
-Status: not signed off. The whole sign-off on the routed layout passed 27 checks and failed one
-(rtl, listed in `signoff/pending`). RTL is frozen at commit a23c521; the figures below come from the
-sign-off run of commit a5aaf5c (`runs/007_signoff.rst`) and the layout run `runs/006_final.rst`.
+Status: not signed off. One `make signoff` run from a clean checkout of commit 362f515
+(`runs/008_release.rst`) rebuilt everything to GDS and gave SIGNOFF OPEN: 28 checks pass in both modes
+at every corner, and rtl stays open on a row that starts with `tool:` in `signoff/pending`, because
+the check pairs three RTL registers of the warp lanes with nothing. The project's own checks, the
+equivalence check of the final netlist against the RTL and the hand-off views passed in the same run.
+RTL is frozen at commit a23c521 (the RTL files are unchanged since), and the figures below come from
+that run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -28,28 +32,35 @@ sign-off run of commit a5aaf5c (`runs/007_signoff.rst`) and the layout run `runs
 | DRC, LVS, routing | clean | 0 router violations, drc and lvs pass | sign-off |
 | Coverage | 90% lines and branches | 100% and 100% (4 written exclusions) | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | sign-off mutants |
-| RTL against final netlist | every register equal | 6 registers differ, 384 undecided | sign-off rtl (open) |
+| RTL against final netlist | every register equal | 7 registers unpaired by the check (tool row); proved equal by `make eqcheck` | sign-off rtl (open) |
 
 Closed: timing in both modes at every corner, clocks, electrical, placement, grid, routing, DRC, LVS,
 power, IR drop, equivalence to synthesis, gate-level simulation, coverage, mutants, the goals, the
-scan shift through all 16 chains and the four-state reset check.
+record, the scan shift through all 16 chains, the four-state reset check, and the hand-off views
+(`make views`: GDS, LEF, netlist, SPEF, SDC of both modes, timing models at SS and FF; see
+`doc/integration.rst`).
 
 Open:
-- The rtl check (see `signoff/pending` and `runs/007_signoff.rst`).
-- `make signoff` has not been run end to end from a clean checkout; the measured layout came from the
-  same rules in the working tree.
+- The rtl check (`signoff/pending`, `runs/008_release.rst`). The detector's candidate stores are
+  listed under `[[retimed]]` and pass on the random cycles. The sum and carry registers of three
+  warp lanes fail because the check names one partial-sum register of each lane by its flat bit
+  index and pairs it with nothing; we take that as a fault of the check, and the sequential
+  equivalence check of the final netlist stands in.
 - The SRAMs have only a typical timing view and placeholder power, so every figure that rests on
-  them (SRAM paths, power, IR drop) is an estimate.
+  them (SRAM paths, power, IR drop, the timing models) is an estimate.
 - The workload host sends superblocks only once the frame's model is out, so the throughput figure
   leaves out the fitter's start-up of about 7,000 cycles.
-- The hand-off views (LEF, Liberty at SS and FF, SPEF) have no make target yet; the GDS, netlist and
-  SDC exist.
+- Four mutants survive within the bars (`u_lb.read_qq` stuck at 1, the detector's slot 5 lookup,
+  the warp row_last reload, the hgroup buffer gate ignoring the stall). We argue each equivalent at
+  the ports, without a proof.
+- The FF timing model shows -1.1 ps of hold on `scan_in` with ideal input edges, and the models
+  leave out the `rst_n` exceptions (`doc/integration.rst`). No check was run on the views.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | `plan.rst` (the specification: units, memories, throughput, floorplan, clocking, power, timing budget), `interface.rst` (ports, packets, results and ordering), `design_review.rst` |
+| `doc/` | `plan.rst` (the specification: units, memories, throughput, floorplan, clocking, power, timing budget), `interface.rst` (ports, packets, results and ordering), `integration.rst` (hand-off views and integration notes), `design_review.rst` |
 | `rtl/` | the SystemVerilog RTL, one module per file; SRAMs, clock gates and the reset synchronizer behind wrappers |
 | `model/` | the bit-exact reference model in Python and the AV1 tables |
 | `tb/`, `tests/cases/` | the self-checking top-level bench, its case generator and the generated cases; the four-state reset bench; the scan shift bench |
@@ -75,9 +86,10 @@ equivalence), OpenROAD and KLayout, all installed on the build machine.
 | `make early` | sign-off's early checks on the placed DEF |
 | `make eqcheck` | equivalence of the last flow netlist against the RTL |
 | `make xsim` | the four-state reset simulation |
-| `make signoff` | every result from a clean checkout to GDS, then the whole sign-off and the own scripts |
+| `make views` | the hand-off views in `build/views`, from the finished layout |
+| `make signoff` | every result from a clean checkout to GDS, then the whole sign-off, the own scripts, the equivalence check and the views (40 minutes on 8 threads) |
 
 CI (`.ci/run`) runs the model's self-checks, `make test`, the flow through
 placement, the floorplan check, the early sign-off, the equivalence check and the
-four-state reset simulation. On commit 31b8389 it passed all eight steps in 8.5 minutes from a
+four-state reset simulation. On commit 362f515 it passed all eight steps in 9.6 minutes from a
 clean clone with an empty HOME.
