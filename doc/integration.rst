@@ -40,7 +40,11 @@ Outline and pins
 The macro is an L inside a 228.5 x 228.5 um box. The notch in the northeast
 (x 137.1 to 228.5, y 148.5 to 228.5) is left for the reference cache and holds
 no cells, pins, wires or supply straps of ours. The LEF gives the full box as
-its size, and the notch is free of blockages.
+its size. The abstract writer blocks every layer over the notch, so
+``scripts/clip_lef_notch.py`` takes the notch, as the DEF's die area gives it,
+out of every blockage, and fails if a pin lies there. The kit's technology LEF
+has no OVERLAP layer, so the L itself is not drawn in the LEF, and the top must
+allow the cache to overlap the macro's box in the notch.
 
 =======================================  =====  =====  ===================
 Pins                                     Edge   Layer  Position (um)

@@ -196,12 +196,17 @@ $(VIEWS_DIR)/gme.v: $(LAYOUT_DIR)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/gme.lef $(VIEWS_DIR)/gme.spef &: $(LAYOUT_DIR)/6_finish.odb flow/views.tcl $(LAYOUT_SDC_ALL)
+# The abstract comes out with every layer blocked over the notch, which is taken out of it.
+$(VIEWS_DIR)/gme.lef $(VIEWS_DIR)/gme.spef &: $(LAYOUT_DIR)/6_finish.odb $(LAYOUT_DIR)/final.def flow/views.tcl \
+  scripts/clip_lef_notch.py $(LAYOUT_SDC_ALL)
 	@mkdir -p $(@D)
 	@echo "views: abstract and parasitics -> $(VIEWS_DIR)"
+	@rm -f $(VIEWS_DIR)/gme.lef $(VIEWS_DIR)/gme.spef
 	@$(VIEW_RUN) VIEW_STEP=abstract VIEW_NAME=gme VIEW_SDC=constraints/gme_func.sdc VIEW_LIB_FILES='$(LAYOUT_SLOW_LIBS)' \
-	  $(PNR) -log $(VIEWS_DIR)/abstract.log flow/views.tcl > /dev/null && test -s $(VIEWS_DIR)/gme.lef && test -s $(VIEWS_DIR)/gme.spef \
-	  || { tail -20 $(VIEWS_DIR)/abstract.log; rm -f $(VIEWS_DIR)/gme.lef $(VIEWS_DIR)/gme.spef; exit 1; }
+	  $(PNR) -log $(VIEWS_DIR)/abstract.log flow/views.tcl > /dev/null && test -s $(VIEWS_DIR)/gme_abstract.lef \
+	  && test -s $(VIEWS_DIR)/gme.spef || { tail -20 $(VIEWS_DIR)/abstract.log; rm -f $(VIEWS_DIR)/gme.spef; exit 1; }
+	python3 scripts/clip_lef_notch.py --def $(LAYOUT_DIR)/final.def --lef $(VIEWS_DIR)/gme_abstract.lef \
+	  --out $(VIEWS_DIR)/gme.lef || { rm -f $(VIEWS_DIR)/gme.lef $(VIEWS_DIR)/gme.spef; exit 1; }
 
 $(VIEWS_DIR)/gme_%.sdc: $(LAYOUT_DIR)/6_finish.odb flow/views.tcl $(LAYOUT_SDC_ALL)
 	@mkdir -p $(@D)

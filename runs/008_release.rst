@@ -111,4 +111,16 @@ The FF hold figure is on ``scan_in`` paths with ideal input edges and is stated 
 ``doc/integration.rst``. The model writer warned that it leaves out path exceptions with ``-to``, so
 the models time ``rst_n`` as a synchronous input. No check was run on the views themselves.
 
+Reading the LEF after the run, we found that the abstract writer had put a blockage over the
+whole notch on every layer (20 shapes of 137.1 to 228.5 by 148.525 to 228.5 um, and 56 more that
+reached into it), which would keep the reference cache out. ``scripts/clip_lef_notch.py`` now cuts the
+notch, as the DEF's die area gives it, out of every blockage, and fails if a pin shape lies
+there. On this layout (``make views`` in the working tree, same DEF)::
+
+    clip_lef_notch: notch x 137.100 to 228.500, y 148.525 to 228.500: 76 blockage shapes cut into 31, 96503 shapes in all
+
+With the ``clk`` pin moved to (200, 200) in a copy of the LEF, the script stopped with
+``clip_lef_notch: FAIL: a pin shape lies in the notch``. OpenROAD reads the clipped LEF as one
+block with 96,097 blockage shapes.
+
 Not run: the release bars (``signoff run --release``), since rtl is open.
