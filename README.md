@@ -66,7 +66,7 @@ Open:
 | `tb/`, `tests/cases/` | the self-checking top-level bench, its case generator and the generated cases; the four-state reset bench; the scan shift bench |
 | `constraints/` | SDC by clock and interface, for the flow and for each mode |
 | `flow/` | layout stages in OpenROAD commands: floorplan, scan swap, grid, placement and stitching, clock tree, routing, finishing |
-| `scripts/` | the project's own checks: floorplan and scan targets, SLVT share, port clock skew, scan chains, SRAM view copies |
+| `scripts/` | the project's own checks: floorplan and scan targets, SLVT share, port clock skew, scan chains; SRAM view copies and the notch cut of the hand-off LEF |
 | `signoff/` | the sign-off configuration, the locked limits and the list of open items |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything tied to the tools (see `tools/README.rst`) |
