@@ -52,7 +52,8 @@ Open:
   leaves out the fitter's start-up of about 7,000 cycles.
 - Four mutants survive within the bars (`u_lb.read_qq` stuck at 1, the detector's slot 5 lookup,
   the warp row_last reload, the hgroup buffer gate ignoring the stall). We argue each equivalent at
-  the ports, without a proof.
+  the ports, without a proof; the equivalence checker gave no answer on the first two
+  (`runs/009_mutant_survivors.rst`).
 - The FF timing model shows -1.1 ps of hold on `scan_in` with ideal input edges, and the models
   leave out the `rst_n` exceptions (`doc/integration.rst`). No check was run on the views.
 
