@@ -97,10 +97,11 @@ early: $(EARLY_INPUT) $(MACRO_LIBS)
 PROJECT_CHECKS  := check-floorplan-final vt-share eqcheck views
 OPTIONAL_CHECKS := scan-sim xsim port-skew
 SIGNOFF_FAILED  := $(LAYOUT_DIR)/signoff.failed
+SIGNOFF_LOG     := $(LAYOUT_DIR)/signoff.log
 
 signoff-run: $(SYNTH_NETLIST) $(MACRO_LIBS) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v
-	@rm -f $(SIGNOFF_FAILED)
-	$(SIGNOFF) run $(CONFIG) || touch $(SIGNOFF_FAILED)
+	@rm -f $(SIGNOFF_FAILED) $(SIGNOFF_LOG)
+	$(SIGNOFF) run $(CONFIG) 2>&1 | tee $(SIGNOFF_LOG) || touch $(SIGNOFF_FAILED)
 
 signoff: signoff-run
 	@failed=""; \
@@ -116,7 +117,7 @@ signoff: signoff-run
 	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	echo "signoff: sign-off and project checks ran, none failed"
+	echo "signoff: sign-off and project checks ran, none failed; verdict: $$(grep '^SIGNOFF ' $(SIGNOFF_LOG))"
 
 # LAYOUT RESULTS
 layout: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v
