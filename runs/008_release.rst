@@ -124,3 +124,14 @@ With the ``clk`` pin moved to (200, 200) in a copy of the LEF, the script stoppe
 block with 96,097 blockage shapes.
 
 Not run: the release bars (``signoff run --release``), since rtl is open.
+
+Repeat at 1c60b96
+-----------------
+
+After the LEF fix and the verdict line in ``make signoff`` we ran it once more from a clean clone of
+commit 1c60b96, from 10:38 to 11:18 (40.0 minutes, with CI running beside it). The netlist and DEF
+MD5s, every sign-off figure and the verdict were the same, the LEF came out with the notch cut
+(76 blockage shapes into 31), and the run ended with::
+
+    signoff: sign-off and project checks ran, none failed; verdict: SIGNOFF OPEN gme (not signed off):
+    28 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults

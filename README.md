@@ -10,7 +10,8 @@ edge and results leave on a 64-bit AXI4-Stream on the south edge.
 ![Routed layout](doc/layout.png)
 
 Status: not signed off. One `make signoff` run from a clean checkout of commit 362f515
-(`runs/008_release.rst`) rebuilt everything to GDS and gave SIGNOFF OPEN: 28 checks pass in both modes
+(`runs/008_release.rst`, repeated with the same figures at 1c60b96) rebuilt everything to GDS and
+gave SIGNOFF OPEN: 28 checks pass in both modes
 at every corner, and rtl stays open on a row that starts with `tool:` in `signoff/pending`, because
 the check pairs three RTL registers of the warp lanes with nothing. The project's own checks, the
 equivalence check of the final netlist against the RTL and the hand-off views passed in the same run.
@@ -92,5 +93,5 @@ equivalence), OpenROAD and KLayout, all installed on the build machine.
 
 CI (`.ci/run`) runs the model's self-checks, `make test`, the flow through
 placement, the floorplan check, the early sign-off, the equivalence check and the
-four-state reset simulation. On commit 362f515 it passed all eight steps in 9.6 minutes from a
-clean clone with an empty HOME.
+four-state reset simulation. On commit 1c60b96 it passed all eight steps in 11.9 minutes from a
+clean clone with an empty HOME (9.6 minutes on 362f515 with the machine to itself).
