@@ -31,15 +31,35 @@ if {[info exists ::env(SYNTH_BY_MODULE)] && $::env(SYNTH_BY_MODULE)} {
 read_rtl -top $top -parameter H_LANES=$h_lanes {*}$::env(SYNTH_RTL)
 
 # REGISTERS
-# Sign-off compares the layout with the RTL register by register, so every register keeps its name and
-# stores its own value, never the complement.
-set_register_policy keep
-set_keep_registers
-set_design_rules -same_polarity
+# Every register stays under its own name and stores its own value, never the complement. Registers
+# that are constant or equal to another from reset on go or merge unless SYNTH_KEEP_ALL_REGISTERS is 1
+# (release 1.0 kept them all); the rtl check pairs merged and renamed registers itself.
+proc synth_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set register_policy   [synth_setting SYNTH_REGISTER_POLICY keep]
+set keep_all          [synth_setting SYNTH_KEEP_ALL_REGISTERS 0]
+set same_polarity     [synth_setting SYNTH_SAME_POLARITY 1]
+set gate_min_bits     [synth_setting SYNTH_GATE_MIN_BITS 16]
+
+set_register_policy $register_policy
+if {$keep_all} {
+  set_keep_registers
+}
+if {$same_polarity} {
+  set_design_rules -same_polarity
+}
 
 # CLOCK GATES
-# Enables shared by fewer than 16 bits keep their multiplexer, since smaller gated nets get no tree in layout.
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 16
+# Enables shared by fewer than SYNTH_GATE_MIN_BITS bits keep their multiplexer.
+if {$gate_min_bits > 0} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits $gate_min_bits
+} else {
+  set_clock_gating -cells ICGx1_ASAP7_75t_L
+}
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc_file
@@ -80,4 +100,5 @@ puts $stats [format "runtime_s %.0f" $seconds]
 puts $stats "h_lanes $h_lanes"
 puts $stats "threads $::env(SYNTH_THREADS)"
 puts $stats "stall_copy_cells $stall_count"
+puts $stats "settings policy=$register_policy keep_all=$keep_all same_polarity=$same_polarity gate_min_bits=$gate_min_bits"
 close $stats

@@ -13,6 +13,14 @@ EQCHECK := eqcheck
 SYNTH_REF := $(SYNTH) ref --threads $(SYNTH_THREADS)
 
 SYNTH_SCRIPT   := tools/synth.tcl
+
+# Register and clock-gate settings read by the synthesis script (release 1.0 kept every register)
+SYNTH_REGISTER_POLICY    ?= keep
+SYNTH_KEEP_ALL_REGISTERS ?= 0
+SYNTH_SAME_POLARITY      ?= 1
+SYNTH_GATE_MIN_BITS      ?= 16
+SYNTH_SETTINGS = SYNTH_REGISTER_POLICY=$(SYNTH_REGISTER_POLICY) SYNTH_KEEP_ALL_REGISTERS=$(SYNTH_KEEP_ALL_REGISTERS) \
+  SYNTH_SAME_POLARITY=$(SYNTH_SAME_POLARITY) SYNTH_GATE_MIN_BITS=$(SYNTH_GATE_MIN_BITS)
 EQCHECK_RUN    := tools/eqcheck_run.py
 EQCHECK_JOB    := tools/eqcheck_job.yaml.in
 EQCHECK_BUDGET := 3600
