@@ -45,8 +45,8 @@ Outline and pins
 
 The macro is an L inside a 228.5 x 228.5 um box. The notch in the northeast
 (x 137.1 to 228.5, y 148.5 to 228.5) is left for the reference cache and holds
-no cells, pins, wires or supply straps of ours. The LEF gives the full box as
-its size. The top routes over the macro only on M8 and M9, so each layer from
+no cells, pins, wires or supply straps of the macro. The LEF gives the full box
+as its size. The top routes over the macro only on M8 and M9, so each layer from
 M7 down is blocked whole over the L, less a clearance of 0.1 um round each pin.
 M8 and M9 keep the drawn shapes, with the VDD and VSS pins on the M9 straps.
 ``scripts/clip_lef_notch.py`` builds these blockages from the writer's merged
@@ -172,7 +172,7 @@ Ports                            Check (ps)        SS block  SS model  FF block 
 ``clk``, flops only              latency, max      323.62    --        199.88    --
 ===============================  ================  ========  ========  ========  ========
 
-Every slack, arrival and period agrees within 0.5 ps, which we take to be the
+Every slack, arrival and period agrees within 0.5 ps, which is taken to be the
 interpolation in the model's tables. The differences over 1 ps are these:
 
 * The model carries the tree's latency as its clock pin's internal latency, to
@@ -190,11 +190,11 @@ interpolation in the model's tables. The differences over 1 ps are these:
 * ``scan_en`` is held at 0 by case analysis in these constraints and is timed in
   neither session.
 
-The model's clock-to-output arcs are also written without the derate. We timed
-the FF model once by hand with the derates removed, and its output arrivals came
-out about 5% earlier than the block's. The top must therefore apply the same cell
-derate to the macro. The setup and hold arcs of the inputs already hold the
-block's derated paths.
+The model's clock-to-output arcs are also written without the derate. The FF
+model was timed once by hand with the derates removed, and its output arrivals
+came out about 5% earlier than the block's. The top must therefore apply the
+same cell derate to the macro. The setup and hold arcs of the inputs already
+hold the block's derated paths.
 
 An earlier version of these sessions read the constraints before the
 parasitics. The mean clock arrival, which the constraints compute as they are

@@ -223,8 +223,8 @@ overlap evaluation:
   64 cycles, which leaves 34 for writes, so a 240-beat window is written within
   about eight blocks.
 
-We expect 65 to 67 cycles a block in both runs, because one result beat every 64
-cycles rarely fills the result buffer.
+Both runs are expected to take 65 to 67 cycles a block, because one result beat
+every 64 cycles rarely fills the result buffer.
 
 Frame rate
 ~~~~~~~~~~
@@ -235,7 +235,7 @@ A 2160p frame is 480 x 270 decimated luma samples, so it holds 129,600 blocks of
 on 10% of cycles (runs ``workload`` and ``backpressure``). The fitter's start-up,
 from the last luma beat of a frame to its model packet, is 7,051 cycles in the
 workload run and 47,041 at most in any run (the dense 480-wide pair at the
-256-feature limit in ``frames``). We count it once per frame, as if the next
+256-feature limit in ``frames``). It is counted once per frame, as if the next
 frame's luma did not overlap the current frame's superblocks, although the host
 rules allow it:
 
@@ -279,8 +279,8 @@ Module                   Instances                Cells   Registers  Area (um2)
 Total                                             78,896  25,588     24,787
 =======================  =======================  ======  =========  ==========
 
-The plan had no count by unit, so we can only say where the cells went. A third
-of them are registers, one cell each. The warp evaluator holds half of all
+The plan had no count by unit, so all that can be said is where the cells went.
+A third of them are registers, one cell each. The warp evaluator holds half of all
 registers: the transpose buffer between the horizontal and vertical lanes and the
 pipeline of the horizontal group (4,210), the fetch unit's source and window
 words (2,117), the sequencer's geometry and pass state (1,364) and the load
@@ -295,9 +295,9 @@ Floorplan
 ---------
 
 The outline is an L inside a bounding box W x H, with the encoder's reference
-cache in a northeast notch of 0.40 W x 0.35 H. Nothing of ours lies in the notch:
-no rows, cells, pins, wires or supply straps. The first cut is 200 x 200 um, the
-notch at x 120 to 200 and y 130 to 200.
+cache in a northeast notch of 0.40 W x 0.35 H. Nothing of the macro lies in the
+notch: no rows, cells, pins, wires or supply straps. The first cut is
+200 x 200 um, the notch at x 120 to 200 and y 130 to 200.
 
 ======================================  ================================================
 Region                                  Contents
@@ -345,8 +345,8 @@ Clocks, reset, scan and clock gating
 
 * One clock, ``clk``, enters at the middle of the west edge. The tree's root
   buffer sits at the pin, and a trunk runs east along the south arm and north
-  into the west arm. SRAM clock pins hang on the register tree. We plan about
-  300 ps of insertion delay, with port registers within 30 ps of the mean
+  into the west arm. SRAM clock pins hang on the register tree. About 300 ps of
+  insertion delay is planned, with port registers within 30 ps of the mean
   arrival.
 * ``rst_n`` is synchronized by two flops (``gme_sync``). The synchronizer output
   clears ``s_axis_tready`` and ``m_axis_tvalid`` at once, and one registered

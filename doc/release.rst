@@ -2,7 +2,7 @@ Brezno-GME release 1.0
 ======================
 
 Release 1.0 of the Brezno-GME hard macro is commit 1ffa43d, with the RTL frozen
-at commit 98583c3. We made it with one ``make signoff`` from a clean checkout of
+at commit 98583c3. It was made with one ``make signoff`` from a clean checkout of
 that commit (run 011_release), which gave SIGNOFF PASS: 30 checks pass in both
 modes at SS, TT and FF, and frozen, antenna, levels and faults have nothing to
 judge. ``signoff run signoff/gme.toml --release`` on the same tree gave SIGNOFF

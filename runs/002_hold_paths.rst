@@ -1,7 +1,7 @@
 Hold paths after the tree
 =========================
 
-We looked for the cause of the 10,005 hold buffers of the first pass on the same netlist
+This run looked for the cause of the 10,005 hold buffers of the first pass on the same netlist
 (commit aca4860), on a 224 x 224 um outline, with the inferred clock gates joined to ``scan_en``
 and the flops and clock cells held LVT. The database was read right after the tree, before any
 repair, with both corners loaded.
@@ -63,5 +63,5 @@ Before repair and with these fixes, the endpoints under a margin of 10 ps at FF 
 (worst -29.6 ps), 455 SI pins (worst -22.1 ps) and no SRAM pin. The remaining SI misses sit at
 the hops between leaves.
 
-Unchecked: global route adds its own hold repair (about 1,000 buffers on the next run), which we
-did not break down further.
+Unchecked: global route adds its own hold repair (about 1,000 buffers on the next run), which was
+not broken down further.

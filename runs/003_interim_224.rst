@@ -27,7 +27,7 @@ items, the new feed-point check included. The shift simulation returned the patt
 chains of this netlist (``SCAN PASS: 16 chains return 1511 bits each``), so the leaf-by-leaf chains
 and the joined clock-gate test enables shift.
 
-Two faults in our own checks came out on the way:
+Two faults in the project's own checks came out on the way:
 
 * The floorplan check widened supply stripes by half their width at their ends, which DEF does not
   do for special wires, and reported nine VSS straps on M9 as entering the notch by 37 nm. It now

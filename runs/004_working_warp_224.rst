@@ -1,7 +1,7 @@
 Working warp RTL on 224 x 224 um
 ================================
 
-We took a snapshot of the warp re-cut while it was in progress (RTL of 05:17 UTC over commit
+This run took a snapshot of the warp re-cut while it was in progress (RTL of 05:17 UTC over commit
 4a32fdf, 76,742 cells) through the whole flow at 224 x 224 um, to size the outline and to try two
 changes.
 

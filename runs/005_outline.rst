@@ -2,7 +2,7 @@ Outline at RTL freeze
 =====================
 
 With the warp re-cut in (commit 6b4ddf0, 78,825 cells, netlist MD5 1b23c9baed71, then commit
-a23c521, 78,895 cells, MD5 8ca05e3c9a77) we ran the whole flow on square boxes of 226 to 230 um,
+a23c521, 78,895 cells, MD5 8ca05e3c9a77) the whole flow was run on square boxes of 226 to 230 um,
 the notch kept at 0.40 W x 0.35 H, to bring routed utilization to 53%. Utilization is the floorplan
 check's: standard cells with taps and ties, without fill and decap, over the L less the macros, their
 2 um halos and the notch. The check fails above 53.0%.
@@ -12,7 +12,7 @@ Cause
 
 Cell area does not stay put as the box grows: a larger box brings longer wires, more repair
 buffers and more upsizing, and the result moves by up to 400 um2 from one box to the next. The
-spread is as large as the step we were after, so the box was found by trial, not by formula.
+spread is as large as the step that was sought, so the box was found by trial, not by formula.
 
 On the first netlist the 226 um box also showed that a hold margin just under 0 on global routes
 is too thin. Seven input ports (``s_axis_tdata`` into ``u_frontend.u_skid.spare_data``) missed hold
@@ -47,9 +47,9 @@ Every try routed with no router violations. Sign-off read the 229 um try of the 
 +42.7 ps of setup and +5.4 ps of hold, where the flow read +36.1 and +1.4.
 
 The 227 um box, chosen on the first netlist, came out at 53.1% on the second, which arrived while
-that run was under way. We took 228.5 x 228.5 um: 52.5%, half a point under the target and the
-closest to it that passes. The feed points in the sign-off configuration follow the box: VDD at
-12.5 + 50k um and VSS at 37.5 + 50k um in x and y, 21 and 14 points, none in the notch, each on an
-M9 strap of its rail, as the floorplan check now confirms.
+that run was under way. The box chosen was 228.5 x 228.5 um: 52.5%, half a point under the
+target and the closest to it that passes. The feed points in the sign-off configuration follow
+the box: VDD at 12.5 + 50k um and VSS at 37.5 + 50k um in x and y, 21 and 14 points, none in the
+notch, each on an M9 strap of its rail, as the floorplan check now confirms.
 
 Unchecked: static IR drop on the new feed points (the ir check was not run).

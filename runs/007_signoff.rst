@@ -1,7 +1,7 @@
 Whole sign-off
 ==============
 
-We ran the whole sign-off command (``signoff run signoff/gme.toml --record``) on 2026-12-25 at
+The whole sign-off command (``signoff run signoff/gme.toml --record``) was run on 2026-12-25 at
 07:19, on the layout of run 006_final (RTL frozen at a23c521, tree at a5aaf5c) in
 build/layout, as built by the committed flow. It took 29 minutes. 27 checks passed, 6 had nothing
 to judge, and one failed: rtl. The verdict was SIGNOFF FAIL, so the design is not signed off. The
@@ -51,9 +51,9 @@ The rtl check compares the final netlist register by register with the RTL. Six 
 (the detector's candidate parity stores and two address bits of the line-buffer wrapper) and 384
 points, mostly the fitter scorer's products, are undecided. The same netlist is proved equal to the
 synthesized one (equiv), and the bench passes on both netlists from three random starts and from
-all ones (gatesim). Our reading, not yet confirmed, is that synthesis lets the candidate stores'
-clock gate, whose enable includes the reset, write them during reset where the RTL holds them.
-The item stands in signoff/pending.
+all ones (gatesim). The current reading, not yet confirmed, is that synthesis lets the candidate
+stores' clock gate, whose enable includes the reset, write them during reset where the RTL holds
+them. The item stands in signoff/pending.
 
 The project's own scripts on the same layout: floorplan check PASS (52.5% utilization), SLVT share
 0%, scan shift PASS on all 16 chains, port clock skew PASS (within 9.7 ps of the mean at SS and

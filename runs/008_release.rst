@@ -1,8 +1,8 @@
 Whole sign-off from a clean checkout
 ====================================
 
-We cloned commit 362f515 into an empty folder, with ``build`` linked to an empty folder, and ran
-``make signoff`` once on 2026-12-25 from 09:25 to 10:05 (39.5 minutes on 8 threads). It
+Commit 362f515 was cloned into an empty folder, with ``build`` linked to an empty folder, and
+``make signoff`` was run once on 2026-12-25 from 09:25 to 10:05 (39.5 minutes on 8 threads). It
 synthesized the RTL, ran every layout stage to the merged GDS, ran the whole sign-off command, and
 then the project's checks, the equivalence check of the final netlist and the hand-off views.
 Every check reached a verdict in both modes (``func``, ``shift``) at every corner (SS, TT, FF).
@@ -79,7 +79,7 @@ Mutants, all / control                 28 of 30 / 18 of 20
 The rtl check
 -------------
 
-Before this run we tried the check alone twice (``--only rtl``, 11 and 10 minutes). In the first
+Before this run the check was tried alone twice (``--only rtl``, 11 and 10 minutes). In the first
 sign-off run (run 007) ten registers failed. Six of them, the detector's candidate parity stores and
 ``u_lb.addr_q[5..6]`` behind them, have next states that differ from the RTL's from the freely chosen
 start states of the proof. With those stores listed under ``[[retimed]]`` the random cycles move what
@@ -89,12 +89,12 @@ outright, because the warp lanes stay idle in the random cycles and nothing behi
 The seven registers left are the sum and carry registers of three warp lanes. In each lane, the check
 names one RTL register of the partial-sum array by its flat bit index (``part_q[67]`` in hgroup lanes 0
 and 1, ``part_q[97]`` in vgroup lane 0) where the netlist keeps ``part_q[4][16]`` and its like, and pairs
-it with nothing. Run 007 left out a different register of the same array. We moved the lanes' second
-adder tree into a local array, so that no module signal was another name for a ``part_q`` register
-(commit a002d0c). The synthesized netlist stayed the same, and the check then gave exactly the
-result above, so the change was reverted (commit a8d8890). We take the pairing as a fault of the
-check. The row in ``signoff/pending`` starts with ``tool:``, and the equivalence check of the final
-netlist against the RTL stands in, run by ``make signoff`` (exit 0 above).
+it with nothing. Run 007 left out a different register of the same array. The lanes' second adder
+tree was moved into a local array, so that no module signal was another name for a ``part_q``
+register (commit a002d0c). The synthesized netlist stayed the same, and the check then gave exactly
+the result above, so the change was reverted (commit a8d8890). The pairing is taken as a fault of
+the check. The row in ``signoff/pending`` starts with ``tool:``, and the equivalence check of the
+final netlist against the RTL stands in, run by ``make signoff`` (exit 0 above).
 
 Hand-off views
 --------------
@@ -111,7 +111,7 @@ The FF hold figure is on ``scan_in`` paths with ideal input edges and is stated 
 ``doc/integration.rst``. The model writer warned that it leaves out path exceptions with ``-to``, so
 the models time ``rst_n`` as a synchronous input. No check was run on the views themselves.
 
-Reading the LEF after the run, we found that the abstract writer had put a blockage over the
+The LEF, read after the run, showed that the abstract writer had put a blockage over the
 whole notch on every layer (20 shapes of 137.1 to 228.5 by 148.525 to 228.5 um, and 56 more that
 reached into it), which would keep the reference cache out. ``scripts/clip_lef_notch.py`` now cuts the
 notch, as the DEF's die area gives it, out of every blockage, and fails if a pin shape lies
@@ -128,7 +128,7 @@ Not run: the release bars (``signoff run --release``), since rtl is open.
 Repeat at 1c60b96
 -----------------
 
-After the LEF fix and the verdict line in ``make signoff`` we ran it once more from a clean clone of
+After the LEF fix and the verdict line in ``make signoff``, it was run once more from a clean clone of
 commit 1c60b96, from 10:38 to 11:18 (40.0 minutes, with CI running beside it). The netlist and DEF
 MD5s, every sign-off figure and the verdict were the same, the LEF came out with the notch cut
 (76 blockage shapes into 31), and the run ended with::

@@ -1,8 +1,8 @@
 Equivalence tries on two surviving mutants
 ==========================================
 
-Four mutants survive the bench within the bars (``runs/008_release.rst``). We tried to settle two
-of them with the equivalence checker, on 2026-12-25 against the RTL of a23c521:
+Four mutants survive the bench within the bars (``runs/008_release.rst``). An attempt was made to
+settle two of them with the equivalence checker, on 2026-12-25 against the RTL of a23c521:
 
 * mutant 19, ``u_lb.read_qq`` stuck at 1 as the condition of ``rdata <= rd_out``, applied to
   ``u_lb`` only through a renamed copy of the 256x128 wrapper;
@@ -16,5 +16,5 @@ so neither mutant is proved equivalent and neither is shown to differ::
     mutant 19: 1652 registers have no partner; no run was found that reaches a case in which the designs part
     mutant 28: 1828 registers have no partner; runs made paired registers differ, but no port showed it
 
-The survivors stay listed in the README with our argument, which is not a proof. Mutants 95 (warp
+The survivors stay listed in the README with an argument, which is not a proof. Mutants 95 (warp
 row_last reload) and 108 (hgroup buffer gate ignoring the stall) were not tried.

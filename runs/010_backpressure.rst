@@ -7,7 +7,7 @@ the sequencer, both lane groups and the result unit hold on it. The bench reache
 now and then: the ``backpressure`` run, with ready low on 10% of cycles, never holds the output
 register, the skid buffer and the result buffer (five beats) full while a pass runs.
 
-We added a directed run that does, and aimed it at the two control mutants that no earlier run
+A directed run that does so was added, and aimed at the two control mutants that no earlier run
 had been written for:
 
 * mutant 95, ``rtl/gme_warp_seq.sv:800``, the enable ``~stall & (state == S_GEO_CLIP)`` of the
@@ -15,9 +15,9 @@ had been written for:
 * mutant 108, ``rtl/gme_warp_hgroup.sv:166``, the ``~stall_copy_h`` term of the transpose-buffer
   clock gate stuck at 1.
 
-Neither is caught, and we show below why no port can tell either from the design. In the last two
-of our four mutant runs the check's own proof settled 95 as equivalent and drew mutant 113 in its
-place, another stall term of the sequencer, which survives for the same kind of reason. 95 and
+Neither is caught, and the sections below show why no port can tell either from the design. In the
+last two of the four mutant runs the check's own proof settled 95 as equivalent and drew mutant 113
+in its place, another stall term of the sequencer, which survives for the same kind of reason. 95 and
 113 are proved port-invisible by properties bound into the sequencer. All runs were made on
 the working tree over 600b70f, with the RTL of that commit.
 
@@ -54,7 +54,7 @@ then lets the evaluator run one cycle to the next push, which walks the stall th
 geometry states, a block row's start and a pass's start. This is why the case mixes the two. The
 slow window makes the sequencer wait on rows that arrive while the evaluator is held.
 
-We counted where stalls began with a monitor bound into the sequencer and the horizontal group,
+Where stalls began was counted with a monitor bound into the sequencer and the horizontal group,
 in a scratch build of the bench outside the repository. The bench itself does not look inside the
 design. The last column counts stalled cycles with ``write_pending`` high, the condition under
 which mutant 108 differs.
@@ -72,8 +72,8 @@ In ``stall_sweep`` the stall started in ``S_IDLE``, ``S_PASS_INIT``, ``S_ROW_END
 ``S_BCAST`` and ``S_ISSUE``, at 27 of the first 66 cycles after a block's advance. It never
 started in ``S_PASS_LOW``, ``S_PASS_HIGH``, ``S_PASS_CLAMP``, ``S_ROW``, ``S_ROW_END``,
 ``S_ROW_MIN``, ``S_ROW_SUB``, ``S_ROW_FRONT`` or ``S_PASS_END``. The run therefore does not put
-a stall in every cycle of the block schedule, and for the reason above we know of no ready
-pattern that would. On earlier forms of the case, low gaps from 5 to 109 cycles, a 3,000-cycle
+a stall in every cycle of the block schedule, and for the reason above no ready pattern is known
+that would. On earlier forms of the case, low gaps from 5 to 109 cycles, a 3,000-cycle
 hold, a window sent a row every 200 cycles and a second host model added no state to this list.
 
 Runs
@@ -101,10 +101,11 @@ below its output monitor, and the last two the final files. Lines from the last 
     90 % (at least 70), 18 of 20 caught (4 others proved equivalent)
 
 The fourth run gave the same lines. In the first two runs 95 survived in place of 113, and the
-check's proof of 95 had ended without an answer. Every run passed on 95, 108 and 113. We repeated ``stall_sweep`` on each from the
-check's own command (``+signoff_mutant=95``, ``108``, ``113``): BENCH PASS, with the same 419
-pulses. The same command with mutant 1 fails at cycle 13,983, on the 130th warp result. The
-four-state simulator also passes the run, with the SRAM models of the sign-off's bench build.
+check's proof of 95 had ended without an answer. Every run passed on 95, 108 and 113. ``stall_sweep``
+was repeated on each from the check's own command (``+signoff_mutant=95``, ``108``, ``113``):
+BENCH PASS, with the same 419 pulses. The same command with mutant 1 fails at cycle 13,983, on the
+130th warp result. The four-state simulator also passes the run, with the SRAM models of the
+sign-off's bench build.
 
 ============================  ====================================  ====================================
 Figure                        Before                                After
@@ -118,8 +119,8 @@ Survivors                     19, 28, 95, 108                       19, 28, 95, 
                                                                     19, 28, 108, 113 (runs 3, 4)
 ============================  ====================================  ====================================
 
-The mutant figures before the change are those of "Whole sign-off from a clean checkout"; we did
-not run the check on the old bench. The bench time is the sum of the wall times that the runs'
+The mutant figures before the change are those of "Whole sign-off from a clean checkout"; the
+check was not run on the old bench. The bench time is the sum of the wall times that the runs'
 logs give, against a limit of 40 s.
 The two runs after the change differ by the load of the machine, which is larger than the new
 run's own 0.35 s.

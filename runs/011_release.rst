@@ -2,20 +2,20 @@ Closure and release 1.0
 =======================
 
 Run 008_release passed every sign-off check but rtl. This record covers what closed the rest and the
-clean run of the release commit. We cloned commit 1ffa43d into an empty folder, with ``build``
-linked to an empty folder, and ran ``make signoff`` once on 2026-12-25 from 13:14 to 13:41 (26.5
+clean run of the release commit. Commit 1ffa43d was cloned into an empty folder, with ``build``
+linked to an empty folder, and ``make signoff`` was run once on 2026-12-25 from 13:14 to 13:41 (26.5
 minutes on 8 threads). The synthesized netlist (MD5 c9ac655afaf6), the routed DEF (MD5 cf2b04eb7baa)
 and the released views equal those of the working tree on which the record was written (``signoff
 run --record`` at 5bc6a36; the commits after it change only documents and the record). It gave
-SIGNOFF PASS, and the project's own checks and the views passed after it. We then ran ``signoff run
-signoff/gme.toml --release`` on the same tree, which gave SIGNOFF PASS as well (30 passed, the same
-four not applicable, 22.8 minutes), with the release bars and the record compared.
+SIGNOFF PASS, and the project's own checks and the views passed after it. ``signoff run
+signoff/gme.toml --release`` was then run on the same tree and gave SIGNOFF PASS as well (30 passed,
+the same four not applicable, 22.8 minutes), with the release bars and the record compared.
 
 The rtl check on the warp lanes
 -------------------------------
 
 The check left one partial-sum bit of each of three warp lanes unpaired and failed the seven sum
-and carry registers that read them. We first read the netlist around the bit. In the synthesized
+and carry registers that read them. The netlist around the bit was read first. In the synthesized
 netlist of run 008 the flop is kept under its own name, is not merged, and is neither constant nor
 a copy of another flop. Its data is a small function of the sign bits of taps 4 and 5, and a full
 adder of the second tree reads it::
@@ -28,8 +28,8 @@ adder of the second tree reads it::
 
 The check reads the RTL with names that count over the whole unpacked array, left element
 highest, so ``part_q[67]`` is element 4, bit 16, the same flop. Synthesis names it by element and
-bit, and the check paired the two sides by value where the names differ. We evaluated the data
-functions of every lane register on 4,096 random states (a bit-parallel simulation of the RTL
+bit, and the check paired the two sides by value where the names differ. The data functions of
+every lane register were evaluated on 4,096 random states (a bit-parallel simulation of the RTL
 read by Yosys): the horizontal lanes' bit 67 loads a one in 3,989 of them, and the vertical lane's
 bit 97 loads the complement of bit 73. Such bits are nearly constant or twins of another, and
 pairing by value goes wrong on them; run 007 lost a different bit of the same array the same way.

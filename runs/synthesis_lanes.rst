@@ -1,7 +1,7 @@
 Synthesis by lane count
 =======================
 
-We synthesized the whole design at the slow corner for each lane count, to see what the warp
+The whole design was synthesized at the slow corner for each lane count, to see what the warp
 filter lanes cost. All three runs read the same copy of the RTL, taken on 2026-12-25 at 03:49 UTC
 over commit 41d0a24. At that time the top, the front end, the output unit and the warp unit were
 still uncommitted working files (MD5 of the concatenated file list: 70be04c5fdd74874f643544e034541f9). Each run used

@@ -7,8 +7,8 @@ additions sat in one stage, built by synthesis as chains of full adders and majo
 (17 cells, 866 ps of arrival). Synthesis of the unbuffered netlist also showed the filter-table
 lookup behind the offset computation at -189 ps.
 
-Synthesis builds plain adders as ripple chains at about 60 ps a bit at SS, so we re-cut every warp
-stage that held a carry-propagate add behind other logic: carry-save product trees with the final
+Synthesis builds plain adders as ripple chains at about 60 ps a bit at SS, so every warp stage that
+held a carry-propagate add behind other logic was re-cut: carry-save product trees with the final
 add split over two registers, a split offset accumulator with registered copies for each tap, and
 the wide setup and gain sums split over spare steps. The block rate stays at 64 cycles.
 
