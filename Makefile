@@ -28,7 +28,7 @@ EQCHECK_NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST)) $(SYNTH_NETLIST))
 EQCHECK_LIBS    := $(LIB_SS) $(LIB_SS_SLVT) $(MACRO_LIBS)
 PHYSICAL_CELLS  := TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL
 
-.PHONY: all synth synth-units synth-lanes layout test formal early eqcheck signoff signoff-run vt-share tools-check macro-libs clean FORCE
+.PHONY: all synth synth-settings synth-units synth-lanes layout test formal early eqcheck signoff signoff-run vt-share tools-check macro-libs clean FORCE
 all: synth
 
 # CONTENT STAMPS
@@ -52,12 +52,12 @@ synth: $(SYNTH_NETLIST)
 SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(SYNTH_LIBS) $(TECH_LEF) $(SYNTH_LEFS)
 
 $(SYNTH_DIR)/inputs.md5: $(SYNTH_INPUTS) FORCE
-	$(call content_stamp,$(SYNTH_INPUTS),top=$(TOP) H_LANES=$(H_LANES) threads=$(SYNTH_THREADS) by_module=$(SYNTH_BY_MODULE))
+	$(call content_stamp,$(SYNTH_INPUTS),top=$(TOP) H_LANES=$(H_LANES) threads=$(SYNTH_THREADS) by_module=$(SYNTH_BY_MODULE) $(SYNTH_SETTINGS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 	SYNTH_TOP=$(TOP) H_LANES=$(H_LANES) SYNTH_OUT_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$@ SYNTH_BY_MODULE=$(SYNTH_BY_MODULE) \
 	SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_RTL="$(RTL_FILES)" \
-	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(SYNTH_LEFS)" \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(SYNTH_LEFS)" $(SYNTH_SETTINGS) \
 	$(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/$(TOP).stats
 
@@ -71,6 +71,32 @@ $(UNITS_DIR)/units.rpt: $(SYNTH_INPUTS) scripts/synthesis_units.py
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(UNITS_DIR) SYNTH_BY_MODULE=1
 	python3 scripts/synthesis_units.py $(UNITS_DIR)/cells_by_module.rpt --out $@
 	@cat $@
+
+# SYNTHESIS SETTINGS
+# One synthesis a setting, counted and not laid out: release 1.0's settings first, then this release's,
+# then each of 1.0's settings relaxed alone. The register kinds come from the first two records.
+SETTINGS_DIR    := build/synth_settings
+SETTINGS_BUILDS := release_1_0 current policy_free polarity_free gates_8 gates_4 gates_cost
+settings_release_1_0    := SYNTH_KEEP_ALL_REGISTERS=1
+settings_current        :=
+settings_policy_free    := SYNTH_KEEP_ALL_REGISTERS=0 SYNTH_REGISTER_POLICY=free
+settings_polarity_free  := SYNTH_KEEP_ALL_REGISTERS=1 SYNTH_SAME_POLARITY=0
+settings_gates_8        := SYNTH_KEEP_ALL_REGISTERS=1 SYNTH_GATE_MIN_BITS=8
+settings_gates_4        := SYNTH_KEEP_ALL_REGISTERS=1 SYNTH_GATE_MIN_BITS=4
+settings_gates_cost     := SYNTH_KEEP_ALL_REGISTERS=1 SYNTH_GATE_MIN_BITS=0
+
+.PHONY: synth-settings
+synth-settings: $(SETTINGS_DIR)/settings.rpt $(SETTINGS_DIR)/register_kinds.rpt
+
+$(SETTINGS_DIR)/%/$(TOP).v: $(SYNTH_INPUTS) FORCE
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(SETTINGS_DIR)/$* $(settings_$*)
+
+$(SETTINGS_DIR)/settings.rpt: $(foreach build,$(SETTINGS_BUILDS),$(SETTINGS_DIR)/$(build)/$(TOP).v) scripts/synthesis_settings.py
+	python3 scripts/synthesis_settings.py $(foreach build,$(SETTINGS_BUILDS),$(build)=$(SETTINGS_DIR)/$(build)) --out $@
+
+$(SETTINGS_DIR)/register_kinds.rpt: $(SETTINGS_DIR)/release_1_0/$(TOP).v $(SETTINGS_DIR)/current/$(TOP).v scripts/register_kinds.py
+	python3 scripts/register_kinds.py --kept $(SETTINGS_DIR)/release_1_0/registers.tsv \
+	  --relaxed $(SETTINGS_DIR)/current/registers.tsv --out $@
 
 # One netlist for each lane count, one run at a time
 synth-lanes:
