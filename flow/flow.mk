@@ -167,6 +167,13 @@ check-floorplan-final: $(LAYOUT_DIR)/final.def
 
 layout-force:
 
+# Cells that the layout adds to the synthesized netlist, by kind
+.PHONY: layout-cells
+layout-cells: $(LAYOUT_DIR)/layout_cells.rpt
+
+$(LAYOUT_DIR)/layout_cells.rpt: $(LAYOUT_DIR)/final.def $(LAYOUT_NETLIST) $(SC_LEFS) scripts/layout_cells.py
+	python3 scripts/layout_cells.py --def $< --netlist $(LAYOUT_NETLIST) --lef $(SC_LEFS) --out $@
+
 $(LAYOUT_DIR)/3_place.v: $(LAYOUT_DIR)/3_place.odb
 	@test -f $@
 
