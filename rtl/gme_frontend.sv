@@ -343,20 +343,17 @@ module gme_frontend
   end
 
   // LUMA STAGE
-  logic       luma_spare_valid;
-  logic [7:0] luma_spare_sample;
-  logic       luma_spare_first;
-  logic       luma_in_ready;
+  // The detector takes a sample in every cycle out of reset (luma_ready is its reset
+  // inverted), so the output register needs no spare behind it.
   logic       luma_out_open;
   logic       luma_busy;
   logic       lpush;
   logic [7:0] lpush_sample;
   logic       lpush_first;
 
-  assign luma_in_ready = ~luma_spare_valid;
   assign lpush_first   = first_pending | st[ST_ACT];
   assign luma_out_open = ~luma_valid | luma_ready;
-  assign luma_busy     = luma_valid | luma_spare_valid;
+  assign luma_busy     = luma_valid;
 
   always_comb begin
     lpush_sample = 8'd0;
@@ -424,9 +421,8 @@ module gme_frontend
                        & ~(ck_wait_path & (path_working | ~pipe_empty))
                        & ~(ck_wait_model & ~host_model_we);
   assign go_act        = st[ST_ACT] & act_ok;
-  assign go_luma_short = st[ST_LUMA] & beat_valid & short_beat & status_free
-                       & (~first_pending | luma_in_ready);
-  assign go_luma_push  = st[ST_LUMA] & beat_valid & ~short_beat & luma_in_ready
+  assign go_luma_short = st[ST_LUMA] & beat_valid & short_beat & status_free;
+  assign go_luma_push  = st[ST_LUMA] & beat_valid & ~short_beat
                        & (~(sample_last & long_beat) | status_free)
                        & (~(sample_last & at_last & ev_final_row) | pipe_empty);
   assign go_luma_end   = go_luma_push & sample_last;
@@ -702,31 +698,27 @@ module gme_frontend
   // LUMA OUTPUT
   always_ff @(posedge clk) begin
     if (rst) begin
-      luma_valid       <= 1'b0;
-      luma_spare_valid <= 1'b0;
-      luma_abort       <= 1'b0;
+      luma_valid <= 1'b0;
+      luma_abort <= 1'b0;
     end else begin
       if (luma_out_open) begin
-        luma_valid <= luma_spare_valid | lpush;
+        luma_valid <= lpush;
       end
-      luma_spare_valid <= luma_spare_valid ? ~luma_out_open : (lpush & ~luma_out_open);
-      luma_abort       <= abort_now;
+      luma_abort <= abort_now;
     end
   end
 
   always_ff @(posedge clk) begin
     if (luma_out_open) begin
-      if (luma_spare_valid) begin
-        luma_sample <= luma_spare_sample;
-        luma_first  <= luma_spare_first;
-      end else begin
-        luma_sample <= lpush_sample;
-        luma_first  <= lpush_first;
-      end
+      luma_sample <= lpush_sample;
+      luma_first  <= lpush_first;
     end
-    if (lpush & ~luma_out_open & ~luma_spare_valid) begin
-      luma_spare_sample <= lpush_sample;
-      luma_spare_first  <= lpush_first;
+  end
+
+  // A sample pushed against a closed output register would be lost.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(lpush && !luma_out_open)) else $error("luma sample pushed while the detector holds luma_ready low");
     end
   end
 

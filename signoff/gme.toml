@@ -86,8 +86,8 @@ VSS = [
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]
 module = "gme_frontend"
-text = ["if (luma_out_open) begin", "luma_spare_valid <= luma_spare_valid ? ~luma_out_open", "if (luma_spare_valid) begin", "if (lpush & ~luma_out_open & ~luma_spare_valid) begin"]
-reason = "luma_ready is the inverse of the detector's reset copy, which is the same flop output as the front end's reset, so it is high whenever the front end is out of reset and the spare luma register never fills"
+text = ["if (luma_out_open) begin"]
+reason = "luma_ready is the inverse of the detector's reset copy, which is the same flop output as the front end's reset, so it is high whenever the front end is out of reset and the luma output register is always open"
 
 [[coverage.exclude]]
 module = "gme_detector"
