@@ -219,8 +219,8 @@ module gme_warp_out
   // eight cycles adds t and f shifted by one more place under one weight bit, through
   // two levels of full adders. No row is signed, so no column above the product repeats
   // a sign.
-  logic [63:0] shifted_translational;
-  logic [63:0] shifted_complement;
+  logic [38:0] shifted_translational; // 32 bits shifted up to seven places
+  logic [28:0] shifted_complement;    // 22 bits shifted up to seven places
   logic [7:0]  weight_for_t;         // the weight, shifted down a bit a cycle,
   logic [7:0]  weight_for_f;         // once for each row
   logic [21:0] error_complement;
@@ -233,8 +233,8 @@ module gme_warp_out
   logic [63:0] carry_word;
 
   assign error_complement = ~head_error;
-  assign row_t            = weight_for_t[0] ? shifted_translational : 64'd0;
-  assign row_f            = weight_for_f[0] ? shifted_complement : 64'd0;
+  assign row_t            = weight_for_t[0] ? 64'(shifted_translational) : 64'd0;
+  assign row_f            = weight_for_f[0] ? 64'(shifted_complement) : 64'd0;
   assign partial_sum      = sum_word ^ carry_word ^ row_t;
   assign partial_carry    = ((sum_word & carry_word) | (sum_word & row_t) | (carry_word & row_t)) << 1;
 
@@ -370,8 +370,8 @@ module gme_warp_out
     gain_index     <= next_index;
 
     if (take_block) begin
-      shifted_translational <= 64'(err_buffer[err_rd[1:0]]);
-      shifted_complement    <= 64'(error_complement);
+      shifted_translational <= 39'(err_buffer[err_rd[1:0]]);
+      shifted_complement    <= 29'(error_complement);
       weight_for_t          <= cfg_bank[head_tag[0]].w_dist;
       weight_for_f          <= cfg_bank[head_tag[0]].w_dist;
       sum_word              <= 64'(cfg_bank[head_tag[0]].w_dist);
