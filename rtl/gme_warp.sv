@@ -121,11 +121,11 @@ module gme_warp
   logic signed [13:0] tbuf [0:1][0:14][0:7];
 
   // QUEUES
-  logic [1:0]         hq_wr;
-  logic [1:0]         hq_rd;
-  logic [15:0]        hq_sx4 [0:1];
-  logic [1:0]         hq_half;
-  logic [1:0]         hq_toggle;
+  logic               hq_wr;
+  logic               hq_rd;
+  logic [15:0]        hq_sx4;
+  logic               hq_half;
+  logic               hq_toggle;
   logic [2:0]         vq_wr;
   logic [2:0]         vq_rd;
   logic [15:0]        vq_sy4 [0:3];

@@ -9,11 +9,11 @@ module gme_warp_hgroup #(
   input  logic               stall_next,       // next value of the evaluator stall
 
   // BLOCK QUEUE
-  input  logic [1:0]         hq_wr,
-  output logic [1:0]         hq_rd,
-  input  logic [15:0]        hq_sx4 [0:1],
-  input  logic [1:0]         hq_half,
-  input  logic [1:0]         hq_toggle,
+  input  logic               hq_wr,            // one entry
+  output logic               hq_rd,
+  input  logic [15:0]        hq_sx4,
+  input  logic               hq_half,
+  input  logic               hq_toggle,
 
   // ROW BUFFER
   input  logic [3:0]         row_wr,
@@ -226,15 +226,15 @@ module gme_warp_hgroup #(
   logic [6:0]         base_new;
   logic               start;
   logic               switch_model;
-  logic [1:0]         hq_rd_next;
+  logic               hq_rd_next;
 
   assign hq_nonempty   = hq_wr != hq_rd;
   assign half_open     = (half_hfill[block_half] == half_vstart[block_half]) & ~half_vbusy[block_half];
   assign fire          = block_active & half_open & rows_one & (~needs_b | rows_two);
   assign base_next     = base + 7'(LANES);
   assign start         = hq_ready & (~block_active | (fire & last_step));
-  assign switch_model  = start & (hq_toggle[hq_rd[0]] != cur_toggle);
-  assign hq_rd_next    = hq_rd + 2'(start);
+  assign switch_model  = start & (hq_toggle != cur_toggle);
+  assign hq_rd_next    = hq_rd ^ start;
 
   assign base_new      = start ? 7'd0 : fire ? base_next : base;
 
@@ -255,7 +255,7 @@ module gme_warp_hgroup #(
       row_advance  <= 1'b0;
       step         <= 7'd0;
       cur_toggle   <= 1'b0;
-      hq_rd        <= 2'd0;
+      hq_rd        <= 1'b0;
       hq_seen      <= 1'b0;
       hq_seen_two  <= 1'b0;
       hq_ready     <= 1'b0;
@@ -317,7 +317,7 @@ module gme_warp_hgroup #(
       end
     end
     if (start) begin
-      block_half <= hq_half[hq_rd[0]];
+      block_half <= hq_half;
     end
   end
 
@@ -398,8 +398,8 @@ module gme_warp_hgroup #(
     // them changes between the start of one block and the start of the next, which lies
     // a whole block later.
     always_ff @(posedge gclk) begin
-      head_sx4        <= hq_sx4[hq_rd[0]];
-      head_base       <= (hq_toggle[hq_rd[0]] != cur_toggle) ? next_lane_base[lane] : cur_lane_base[lane];
+      head_sx4        <= hq_sx4;
+      head_base       <= (hq_toggle != cur_toggle) ? next_lane_base[lane] : cur_lane_base[lane];
       start_low       <= {1'b0, head_sx4[8:0]} + {1'b0, head_base[8:0]};
       start_high_sx4  <= head_sx4[15:9];
       start_high_base <= head_base[17:9];

@@ -67,11 +67,11 @@ module gme_warp_seq
   input  logic [1:0]         half_vbusy,
 
   // QUEUES
-  output logic [1:0]         hq_wr,
-  input  logic [1:0]         hq_rd,
-  output logic [15:0]        hq_sx4 [0:1],
-  output logic [1:0]         hq_half,
-  output logic [1:0]         hq_toggle,
+  output logic               hq_wr,          // one entry, see QUEUE SPACE
+  input  logic               hq_rd,
+  output logic [15:0]        hq_sx4,
+  output logic               hq_half,
+  output logic               hq_toggle,
   output logic [2:0]         vq_wr,
   input  logic [2:0]         vq_rd,
   output logic [15:0]        vq_sy4 [0:3],
@@ -263,6 +263,9 @@ module gme_warp_seq
   assign pass_height    = cfg_bank[p_tag[0]].height;
 
   // QUEUE SPACE
+  // The horizontal queue holds one block. With fewer row credits than the 15 rows of a
+  // block, a block issues its last row only after the horizontal group has taken rows of
+  // it, so the group has started that block before the next one reaches S_CHECK.
   // The order queue's space is registered: the own pointer enters with its next value,
   // and the result side's read pointer as it stands, which can only understate it.
   logic               hq_space;
@@ -272,7 +275,7 @@ module gme_warp_seq
   logic               err_credit;
   logic               claimable;
 
-  assign hq_space   = (hq_wr - hq_rd) != 2'd2;
+  assign hq_space   = hq_wr == hq_rd;
   assign vq_space   = (vq_wr - vq_rd) != 3'd4;
   assign row_credit = (row_issued - row_popped) < ROW_CREDITS;
   assign err_credit = (err_issued - err_popped) < ERR_CREDITS;
@@ -380,9 +383,9 @@ module gme_warp_seq
 
   always_ff @(posedge clk) begin
     if (~stall & block_push) begin
-      hq_sx4[hq_wr[0]]      <= cur_x[15:0];
-      hq_half[hq_wr[0]]     <= block_half;
-      hq_toggle[hq_wr[0]]   <= bc_toggle;
+      hq_sx4                <= cur_x[15:0];
+      hq_half               <= block_half;
+      hq_toggle             <= bc_toggle;
       vq_sy4[vq_wr[1:0]]    <= cur_y[15:0];
       vq_half[vq_wr[1:0]]   <= block_half;
       vq_toggle[vq_wr[1:0]] <= bc_toggle;
@@ -424,7 +427,7 @@ module gme_warp_seq
       read_slot   <= 1'b0;
       win_front   <= 7'd0;
       src_front   <= 7'd0;
-      hq_wr       <= 2'd0;
+      hq_wr       <= 1'b0;
       vq_wr       <= 3'd0;
       oq_wr       <= 4'd0;
       row_issued  <= 4'd0;
@@ -527,7 +530,7 @@ module gme_warp_seq
           end else if (~geo_outside & rows_arrived & ~p_broadcast) begin
             state <= S_BCAST;
           end else if (block_push) begin
-            hq_wr       <= hq_wr + 2'd1;
+            hq_wr       <= ~hq_wr;
             vq_wr       <= vq_wr + 3'd1;
             err_done    <= 1'b0;
             pairs       <= 4'd0;
