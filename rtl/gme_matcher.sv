@@ -101,8 +101,6 @@ module gme_matcher
   logic [8:0] a_index;
   logic [8:0] a_prev_x;
   logic [8:0] a_prev_y;
-  logic [8:0] a_cur_x;
-  logic [8:0] a_cur_y;
 
   logic       a_stop;
 
@@ -316,8 +314,6 @@ module gme_matcher
     a_index  <= tag_index[2];
     a_prev_x <= prev_x;
     a_prev_y <= prev_y;
-    a_cur_x  <= cur_x;
-    a_cur_y  <= cur_y;
   end
 
   // PATCH DISTANCE
@@ -338,19 +334,17 @@ module gme_matcher
     .distance (distance)
   );
 
-  // Pair flags and positions follow the distance through stages B and C.
+  // Pair flags and the previous feature's position follow the distance through stages B
+  // and C. The current position is read from cur_x and cur_y at the feature's end, because
+  // the next record replaces them no earlier than two cycles after c_end.
   logic       b_pair;
   logic       b_end;
   logic       c_pair;
   logic       c_end;
   logic [8:0] b_prev_x;
   logic [8:0] b_prev_y;
-  logic [8:0] b_cur_x;
-  logic [8:0] b_cur_y;
   logic [8:0] c_prev_x;
   logic [8:0] c_prev_y;
-  logic [8:0] c_cur_x;
-  logic [8:0] c_cur_y;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -369,12 +363,8 @@ module gme_matcher
   always_ff @(posedge clk) begin
     b_prev_x <= a_prev_x;
     b_prev_y <= a_prev_y;
-    b_cur_x  <= a_cur_x;
-    b_cur_y  <= a_cur_y;
     c_prev_x <= b_prev_x;
     c_prev_y <= b_prev_y;
-    c_cur_x  <= b_cur_x;
-    c_cur_y  <= b_cur_y;
   end
 
   // SELECTION
@@ -392,17 +382,18 @@ module gme_matcher
     .distance    (distance),
     .prev_x      (c_prev_x),
     .prev_y      (c_prev_y),
-    .cur_x       (c_cur_x),
-    .cur_y       (c_cur_y),
+    .cur_x       (cur_x),
+    .cur_y       (cur_y),
     .accept      (accept),
     .pair        (pair),
     .busy        (select_busy)
   );
 
   // CORRESPONDENCE WRITE
+  // The accepted pair is written from the selection's decision registers, which hold it
+  // until the cycle after the write.
   logic        corr_req_q;
   logic [7:0]  corr_addr_q;
-  logic [45:0] corr_pair_q;
 
   assign pipe_busy = tag_valid[0] | tag_valid[1] | tag_valid[2] | a_valid
                    | b_pair | b_end | c_pair | c_end | select_busy | corr_req_q;
@@ -424,14 +415,13 @@ module gme_matcher
   always_ff @(posedge clk) begin
     if (accept) begin
       corr_addr_q <= pair_count[7:0];
-      corr_pair_q <= pair;
     end
   end
 
   assign corr_req   = corr_req_q;
   assign corr_we    = 1'b1;
   assign corr_addr  = corr_addr_q;
-  assign corr_wdata = {18'd0, corr_pair_q};
+  assign corr_wdata = {18'd0, pair};
 
   // STATUS
   assign mat_wr_sel     = write_sel;

@@ -80,6 +80,8 @@ module gme_matcher_select (
   end
 
   // DECISION STAGE 1
+  // The decided feature's values stay in these registers through the later stages and
+  // the write of its pair, because the next feature ends at least five cycles later.
   logic        decide_valid;
   logic        decide_second;
   logic [9:0]  decide_best;
@@ -107,12 +109,9 @@ module gme_matcher_select (
   // The product second x ratio is built from short sums, one per stage.
   logic [10:0] odd_terms [2];
   logic        scale_valid;
-  logic        scale_second;
-  logic [9:0]  scale_best;
   logic [11:0] scale_low;               // second x ratio[1:0]
   logic [11:0] scale_mid;               // second x ratio[3:2]
   logic [9:0]  scale_top;               // second x ratio[4]
-  logic [35:0] scale_pair;
 
   assign odd_terms[0] = ratio[1] ? {decide_other, 1'b0} : 11'd0;
   assign odd_terms[1] = ratio[3] ? {decide_other, 1'b0} : 11'd0;
@@ -126,21 +125,15 @@ module gme_matcher_select (
   end
 
   always_ff @(posedge clk) begin
-    scale_second <= decide_second;
-    scale_best   <= decide_best;
-    scale_low    <= {1'b0, odd_terms[0]} + (ratio[0] ? {2'd0, decide_other} : 12'd0);
-    scale_mid    <= {1'b0, odd_terms[1]} + (ratio[2] ? {2'd0, decide_other} : 12'd0);
-    scale_top    <= ratio[4] ? decide_other : 10'd0;
-    scale_pair   <= decide_pair;
+    scale_low <= {1'b0, odd_terms[0]} + (ratio[0] ? {2'd0, decide_other} : 12'd0);
+    scale_mid <= {1'b0, odd_terms[1]} + (ratio[2] ? {2'd0, decide_other} : 12'd0);
+    scale_top <= ratio[4] ? decide_other : 10'd0;
   end
 
   // DECISION STAGE 3 LOW AND MIDDLE TERMS
   logic        sum_valid;
-  logic        sum_second;
-  logic [9:0]  sum_best;
   logic [13:0] sum_lower;
   logic [9:0]  sum_top;
-  logic [35:0] sum_pair;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -151,19 +144,13 @@ module gme_matcher_select (
   end
 
   always_ff @(posedge clk) begin
-    sum_second <= scale_second;
-    sum_best   <= scale_best;
-    sum_lower  <= {2'd0, scale_low} + {scale_mid, 2'd0};
-    sum_top    <= scale_top;
-    sum_pair   <= scale_pair;
+    sum_lower <= {2'd0, scale_low} + {scale_mid, 2'd0};
+    sum_top   <= scale_top;
   end
 
   // DECISION STAGE 4 RATIO LIMIT
   logic        test_valid;
-  logic        test_second;
-  logic [13:0] test_best;
   logic [14:0] test_limit;
-  logic [45:0] test_pair;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -174,15 +161,12 @@ module gme_matcher_select (
   end
 
   always_ff @(posedge clk) begin
-    test_second <= sum_second;
-    test_best   <= {sum_best, 4'd0};
-    test_limit  <= {1'b0, sum_lower} + {1'b0, sum_top, 4'd0};
-    test_pair   <= {sum_best, sum_pair};
+    test_limit <= {1'b0, sum_lower} + {1'b0, sum_top, 4'd0};
   end
 
   // RATIO TEST
-  assign accept = test_valid & (~test_second | ({1'b0, test_best} < test_limit));
-  assign pair   = test_pair;
+  assign accept = test_valid & (~decide_second | ({1'b0, decide_best, 4'd0} < test_limit));
+  assign pair   = {decide_best, decide_pair};
   assign busy   = decide_valid | scale_valid | sum_valid | test_valid;
 
 endmodule
