@@ -45,7 +45,13 @@ set keep_all          [synth_setting SYNTH_KEEP_ALL_REGISTERS 0]
 set same_polarity     [synth_setting SYNTH_SAME_POLARITY 1]
 set gate_min_bits     [synth_setting SYNTH_GATE_MIN_BITS 16]
 
-set_register_policy $register_policy
+# Registers that the rtl check could not pair once merged stay under their own names.
+set keep_list [synth_setting SYNTH_KEEP_LIST ""]
+if {$keep_list ne "" && $register_policy eq "keep"} {
+  set_register_policy -also $keep_list keep
+} else {
+  set_register_policy $register_policy
+}
 if {$keep_all} {
   set_keep_registers
 }
@@ -100,5 +106,5 @@ puts $stats [format "runtime_s %.0f" $seconds]
 puts $stats "h_lanes $h_lanes"
 puts $stats "threads $::env(SYNTH_THREADS)"
 puts $stats "stall_copy_cells $stall_count"
-puts $stats "settings policy=$register_policy keep_all=$keep_all same_polarity=$same_polarity gate_min_bits=$gate_min_bits"
+puts $stats "settings policy=$register_policy keep_list=[file tail $keep_list] keep_all=$keep_all same_polarity=$same_polarity gate_min_bits=$gate_min_bits"
 close $stats
