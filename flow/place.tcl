@@ -4,7 +4,11 @@ source [file dirname [info script]]/setup.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+if {$::env(PLACE_TIMING_DRIVEN)} {
+  global_placement -timing_driven -density $::env(PLACE_DENSITY)
+} else {
+  global_placement -density $::env(PLACE_DENSITY)
+}
 
 # SCAN CHAINS
 source [file dirname [info script]]/scan_stitch.tcl

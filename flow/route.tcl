@@ -16,7 +16,9 @@ global_route -congestion_report_file $layout_dir/5_route_congestion.rpt
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 global_route -start_incremental
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_case_analysis [get_ports scan_en]
 swap_vt_by_slack $::env(SLVT_SWAP_SHARE)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 foreach value {0 1} {
