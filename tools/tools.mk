@@ -28,6 +28,9 @@ EQCHECK_RUN    := tools/eqcheck_run.py
 EQCHECK_JOB    := tools/eqcheck_job.yaml.in
 EQCHECK_BUDGET := 3600
 
+# Timer settings for sessions that are held to sign-off's figures
+PNR_PLAIN_TIMING := tools/plain_timing.tcl
+
 # KIT
 FLOW_HOME     ?= /opt/orfs/flow
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
