@@ -202,11 +202,13 @@ doc/layout.png: $(LAYOUT_DIR)/layout_png.stamp
 
 # HAND-OFF VIEWS
 # GDS, abstract, netlist and parasitics of the finished layout, the constraints of both modes, and a
-# timing model at SS and at FF. Each session reads one corner's Liberty. The abstract is read back and
-# the models are held to the block's own timing before make views ends.
+# timing model at SS and at FF. Each session reads one corner's Liberty, except the one that writes the
+# constraints. The parasitics come from OpenROAD, the other views from the router. The abstract is read
+# back, the models are held to the block's own timing and the constraints to sign-off's figures before
+# make views ends.
 VIEWS_DIR  ?= build/views
 VIEW_FILES  = $(addprefix $(VIEWS_DIR)/,gme.gds gme.lef gme.v gme.spef gme_func.sdc gme_shift.sdc gme_ss.lib gme_ff.lib)
-VIEW_CHECKS = $(VIEWS_DIR)/lef_readback.rpt $(VIEWS_DIR)/model_check.rpt
+VIEW_CHECKS = $(VIEWS_DIR)/lef_readback.rpt $(VIEWS_DIR)/model_check.rpt $(VIEWS_DIR)/handoff_check.rpt
 VIEW_RUN    = LAYOUT_DIR='$(LAYOUT_DIR)' VIEWS_DIR='$(VIEWS_DIR)' PLATFORM_DIR='$(PLATFORM_DIR)'
 
 # The top routes over the macro only on M8 and above, so M1 to M7 and the layers below are blocked
@@ -215,10 +217,11 @@ VIEW_RUN    = LAYOUT_DIR='$(LAYOUT_DIR)' VIEWS_DIR='$(VIEWS_DIR)' PLATFORM_DIR='
 VIEW_DRAWN_LAYERS  ?= M8 M9 Pad
 VIEW_PIN_CLEARANCE ?= 0.1
 
-.PHONY: views lef-readback model-check release-views
+.PHONY: views lef-readback model-check handoff-check release-views
 views: $(VIEW_FILES) $(VIEW_CHECKS)
 lef-readback: $(VIEWS_DIR)/lef_readback.rpt
 model-check: $(VIEWS_DIR)/model_check.rpt
+handoff-check: $(VIEWS_DIR)/handoff_check.rpt
 
 $(VIEWS_DIR)/gme.gds: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(@D)
@@ -229,18 +232,37 @@ $(VIEWS_DIR)/gme.v: $(LAYOUT_DIR)/final.v
 	cp $< $@
 
 # ABSTRACT
-$(VIEWS_DIR)/gme.lef $(VIEWS_DIR)/gme.spef &: $(LAYOUT_DIR)/6_finish.odb $(LAYOUT_DIR)/final.def flow/views.tcl \
-  scripts/clip_lef_notch.py $(LAYOUT_SDC_ALL)
+$(VIEWS_DIR)/gme.lef: $(LAYOUT_DIR)/6_finish.odb $(LAYOUT_DIR)/final.def flow/views.tcl scripts/clip_lef_notch.py \
+  $(LAYOUT_SDC_ALL)
 	@mkdir -p $(@D)
-	@echo "views: abstract and parasitics -> $(VIEWS_DIR)"
-	@rm -f $(VIEWS_DIR)/gme.lef $(VIEWS_DIR)/gme.spef
+	@echo "views: abstract -> $@"
+	@rm -f $@
 	@$(VIEW_RUN) VIEW_STEP=abstract VIEW_NAME=gme VIEW_SDC=constraints/gme_func.sdc VIEW_LIB_FILES='$(LAYOUT_SLOW_LIBS)' \
 	  $(PNR) -log $(VIEWS_DIR)/abstract.log flow/views.tcl > /dev/null && test -s $(VIEWS_DIR)/gme_cover.lef \
-	  && test -s $(VIEWS_DIR)/gme_drawn.lef && test -s $(VIEWS_DIR)/gme.spef \
-	  || { tail -20 $(VIEWS_DIR)/abstract.log; rm -f $(VIEWS_DIR)/gme.spef; exit 1; }
+	  && test -s $(VIEWS_DIR)/gme_drawn.lef || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
 	python3 scripts/clip_lef_notch.py --def $(LAYOUT_DIR)/final.def --cover $(VIEWS_DIR)/gme_cover.lef \
 	  --drawn $(VIEWS_DIR)/gme_drawn.lef --drawn-layers $(VIEW_DRAWN_LAYERS) --clearance $(VIEW_PIN_CLEARANCE) \
-	  --out $(VIEWS_DIR)/gme.lef || { rm -f $(VIEWS_DIR)/gme.lef $(VIEWS_DIR)/gme.spef; exit 1; }
+	  --out $@ || { rm -f $@; exit 1; }
+
+# PARASITICS
+# OpenROAD extracts the released parasitics from the finished DEF with the kit's rules file and the
+# kit's layer and via resistances. On the release 1.0 layout this SPEF matched sign-off's line for
+# line but for the date. The router's own extraction gave 10% more wire capacitance and put the worst
+# setup at SS 9.8 ps short of sign-off's.
+EXTRACT_TOOL      ?= openroad
+EXTRACT_THREADS   ?= 4
+EXTRACT_LIB_FILES ?= $(LIB_SS)
+EXTRACT_RULES      = $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl
+
+$(VIEWS_DIR)/gme.spef: $(LAYOUT_DIR)/final.def flow/extract.tcl $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(EXTRACT_RULES) \
+  $(EXTRACT_LIB_FILES)
+	@mkdir -p $(@D)
+	@echo "views: parasitics -> $@ (log $(VIEWS_DIR)/extract.log)"
+	@rm -f $@
+	@TECH_LEF='$(TECH_LEF)' SC_LEF_FILES='$(SC_LEFS)' SRAM_LEF_FILES='$(MACRO_LEFS)' EXTRACT_LIB_FILES='$(EXTRACT_LIB_FILES)' \
+	  PLATFORM_DIR='$(PLATFORM_DIR)' EXTRACT_DEF='$<' EXTRACT_SPEF='$@' \
+	  $(EXTRACT_TOOL) -no_init -no_splash -exit -threads $(EXTRACT_THREADS) -log $(VIEWS_DIR)/extract.log flow/extract.tcl \
+	  > /dev/null && test -s $@ || { tail -20 $(VIEWS_DIR)/extract.log; rm -f $@; exit 1; }
 
 # The abstract is read by a fresh session with the kit's technology LEF alone and held to the DEF.
 define lef_readback
@@ -265,12 +287,15 @@ lef-readback-try: $(TECH_LEF) $(LAYOUT_DIR)/final.def
 	$(call lef_readback,$(LEF),$(VIEWS_DIR)/try/lef_readback.txt,$(VIEWS_DIR)/try/lef_readback.rpt)
 
 # CONSTRAINTS
-$(VIEWS_DIR)/gme_%.sdc: $(LAYOUT_DIR)/6_finish.odb flow/views.tcl $(LAYOUT_SDC_ALL)
+# Each mode's constraints are written flat, the port budgets' reference register included, so that a
+# top reads them without the project's files.
+$(VIEWS_DIR)/gme_%.sdc: $(LAYOUT_DIR)/6_finish.odb $(VIEWS_DIR)/gme.spef flow/views.tcl $(LAYOUT_SDC_ALL)
 	@mkdir -p $(@D)
 	@echo "views: $* constraints -> $@"
-	@$(VIEW_RUN) VIEW_STEP=sdc VIEW_NAME=gme_$* VIEW_SDC=constraints/gme_$*.sdc VIEW_LIB_FILES='$(LAYOUT_SLOW_LIBS)' \
-	  $(PNR) -log $(VIEWS_DIR)/sdc_$*.log flow/views.tcl > /dev/null && test -s $@ \
+	@$(VIEW_RUN) VIEW_STEP=sdc VIEW_NAME=gme_$* VIEW_SDC=constraints/gme_$*.sdc VIEW_LIB_FILES_ss='$(VIEW_LIBS_ss)' \
+	  VIEW_LIB_FILES_ff='$(VIEW_LIBS_ff)' $(PNR) -log $(VIEWS_DIR)/sdc_$*.log flow/views.tcl > /dev/null && test -s $@ \
 	  || { tail -20 $(VIEWS_DIR)/sdc_$*.log; rm -f $@; exit 1; }
+	@! grep -qi '$(notdir $(firstword $(PNR)))' $@ || { echo "views: $@ still names the router"; rm -f $@; exit 1; }
 
 # TIMING MODELS
 VIEW_LIBS_ss = $(LIB_SS) $(LIB_SS_SLVT) $(MACRO_LIBS)
@@ -318,6 +343,63 @@ $(VIEWS_DIR)/model_check.rpt: $(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CH
 	  $(MODEL_CHECK_DIR)/model_$(corner).txt) --tolerance $(MODEL_CHECK_TOLERANCE) --untimed $(MODEL_CHECK_UNTIMED) \
 	  --block-source '$(LAYOUT_DIR)/6_finish.odb with $(VIEWS_DIR)/gme.spef' \
 	  --model-source '$(VIEWS_DIR)/gme_{corner}.lib in a top of one cell' --out $@
+
+# CONSTRAINTS AGAINST SIGN-OFF
+# Each mode is timed at SS and FF, each in a fresh session that reads only the released netlist,
+# parasitics and constraints with that corner's Liberty, as a top does. Its worst setup and hold slack
+# must agree with sign-off's figures for the same layout, which make signoff has written before the
+# views. The sessions leave out the router's own delay terms that sign-off's timer lacks.
+HANDOFF_CHECK_DIR       = $(VIEWS_DIR)/handoff_check
+HANDOFF_SIGNOFF_REPORT ?= build/signoff/gme/report.json
+HANDOFF_TOLERANCE      ?= 1.0
+HANDOFF_MODES           = func shift
+HANDOFF_CORNERS         = ss ff
+HANDOFF_INPUTS          = $(VIEWS_DIR)/gme.v flow/handoff_check.tcl $(PNR_PLAIN_TIMING)
+
+# $(call handoff_session,SDC,SPEF,MODE,CORNER,REPORT)
+define handoff_session
+	@mkdir -p $(dir $(5))
+	@echo "handoff-check: $(3) at $(4) -> $(5)"
+	@rm -f $(5)
+	@CHECK_TIMER_SETTINGS=$(PNR_PLAIN_TIMING) CHECK_LIB_FILES='$(VIEW_LIBS_$(4))' CHECK_NETLIST=$(VIEWS_DIR)/gme.v \
+	  CHECK_SPEF=$(2) CHECK_SDC=$(1) CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_REPORT=$(5) \
+	  $(PNR) -log $(5:.txt=.log) flow/handoff_check.tcl > /dev/null && test -s $(5) \
+	  || { tail -20 $(5:.txt=.log); rm -f $(5); exit 1; }
+endef
+
+# $(call handoff_report,SESSIONS,MODES,REPORT)
+define handoff_report
+	python3 scripts/handoff_check.py $(1) --modes $(2) --corners $(HANDOFF_CORNERS) \
+	  --signoff $(HANDOFF_SIGNOFF_REPORT) --def $(LAYOUT_DIR)/final.def --tolerance $(HANDOFF_TOLERANCE) --out $(3)
+endef
+
+HANDOFF_SESSIONS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                     $(HANDOFF_CHECK_DIR)/$(mode)_$(corner).txt))
+handoff_mode     = $(word 1,$(subst _, ,$*))
+handoff_corner   = $(word 2,$(subst _, ,$*))
+
+$(HANDOFF_CHECK_DIR)/%.txt: $(VIEWS_DIR)/gme_func.sdc $(VIEWS_DIR)/gme_shift.sdc $(VIEWS_DIR)/gme.spef $(HANDOFF_INPUTS)
+	$(call handoff_session,$(VIEWS_DIR)/gme_$(handoff_mode).sdc,$(VIEWS_DIR)/gme.spef,$(handoff_mode),$(handoff_corner),$@)
+
+# The sign-off's report is read whether or not it is there, so that a missing one fails the check.
+$(VIEWS_DIR)/handoff_check.rpt: $(HANDOFF_SESSIONS) scripts/handoff_check.py $(LAYOUT_DIR)/final.def \
+  $(wildcard $(HANDOFF_SIGNOFF_REPORT))
+	$(call handoff_report,$(HANDOFF_SESSIONS),$(HANDOFF_MODES),$@)
+
+# The same check on the constraints of one mode (make handoff-check-try SDC=FILE SDC_MODE=func), to see
+# it fail on a damaged copy, and with other parasitics if SPEF=FILE is given. Its sessions and report go
+# to a folder of their own.
+HANDOFF_TRY_DIR      = $(VIEWS_DIR)/try/handoff_check
+HANDOFF_TRY_SESSIONS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TRY_DIR)/$(SDC_MODE)_$(corner).txt)
+SDC_MODE            ?= func
+SPEF                ?= $(VIEWS_DIR)/gme.spef
+
+.PHONY: handoff-check-try
+handoff-check-try: $(HANDOFF_INPUTS) $(SPEF) scripts/handoff_check.py $(LAYOUT_DIR)/final.def
+	$(if $(SDC),,$(error name the constraints with SDC=FILE))
+	$(call handoff_session,$(SDC),$(SPEF),$(SDC_MODE),ss,$(HANDOFF_TRY_DIR)/$(SDC_MODE)_ss.txt)
+	$(call handoff_session,$(SDC),$(SPEF),$(SDC_MODE),ff,$(HANDOFF_TRY_DIR)/$(SDC_MODE)_ff.txt)
+	$(call handoff_report,$(HANDOFF_TRY_SESSIONS),$(SDC_MODE),$(HANDOFF_TRY_DIR)/handoff_check.rpt)
 
 # RELEASED VIEWS
 # make release-views writes the LEF and both timing models for release into build/release, once the
