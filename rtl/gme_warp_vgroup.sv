@@ -82,8 +82,8 @@ module gme_warp_vgroup #(
   logic [17:0] gamma_ext;
   logic [17:0] delta_ext;
   logic [17:0] model_rows [0:SUMS-1][0:5];
-  logic [17:0] model_sum [0:SUMS-1];
-  logic [17:0] model_carry [0:SUMS-1];
+  logic [SUMS-1:0][17:0] model_sum;     // packed, so that its bits have one name in every tool
+  logic [SUMS-1:0][17:0] model_carry;   // packed, as model_sum
   logic [9:0]  model_low [0:SUMS-1];
   logic [8:0]  model_high_sum [0:SUMS-1];
   logic [8:0]  model_high_carry [0:SUMS-1];
