@@ -67,31 +67,62 @@ proc chain_head_net {chain} {
   error "scan stitch: scan_in\[$chain\] reaches no scan input"
 }
 
-# The pin that takes a chain's last scan flop to its scan_out port, past the repeaters that repair
-# may have put on the way, or the port itself
-proc chain_tail_pin {chain} {
+# The repeaters that repair put between a chain's last scan flop and its scan_out port, nearest the
+# port first. The walk stops at a net with other loads: repair may take the flop's data from an
+# inverter that functional logic reads too (QN, a functional inverter, then an inverter of its own),
+# and that inverter must stay where it is.
+proc chain_tail_repeaters {chain} {
   global block
   set bterm [$block findBTerm "scan_out\[$chain\]"]
-  set pin $bterm
   set net [$bterm getNet]
+  set repeaters {}
   for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
     set driver ""
+    set sinks [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr sinks
       }
     }
-    if {$driver eq "" || ![is_repeater $driver]} {
-      return $pin
+    if {$driver eq "" || ![is_repeater $driver] || $sinks != 1} {
+      return $repeaters
     }
+    lappend repeaters $driver
     foreach iterm [$driver getITerms] {
       if {[$iterm isInputSignal]} {
-        set pin $iterm
         set net [$iterm getNet]
       }
     }
   }
   error "scan stitch: scan_out\[$chain\] reaches no driver"
+}
+
+# The pin that takes a chain's last scan flop to its scan_out port: the input of the buffer at the
+# port, or the port itself. Repeaters behind that buffer go with the old link, so that the port keeps
+# the last flop's QN whatever inverters repair had put on the way.
+proc chain_tail_pin {chain} {
+  global block
+  set repeaters [chain_tail_repeaters $chain]
+  set pin [$block findBTerm "scan_out\[$chain\]"]
+  if {[llength $repeaters] > 0 && [regexp {^(BUF|HB)} [[[lindex $repeaters 0] getMaster] getName]]} {
+    set pin [[lindex $repeaters 0] findITerm A]
+    set repeaters [lrange $repeaters 1 end]
+  }
+  foreach inst $repeaters {
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    if {$output ne "" && $output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
+  return $pin
 }
 
 # FLOPS IN CHAIN ORDER
