@@ -74,12 +74,14 @@ $(UNITS_DIR)/units.rpt: $(SYNTH_INPUTS) scripts/synthesis_units.py
 
 # SYNTHESIS SETTINGS
 # One synthesis a setting, counted and not laid out: release 1.0's settings first, then this release's,
-# then each of 1.0's settings relaxed alone. The register kinds come from the first two records.
+# the same without the list of registers kept for the rtl check, then each of 1.0's settings relaxed
+# alone. The register kinds come from the records of 1.0's settings and of the build without the list.
 SETTINGS_DIR    := build/synth_settings
-SETTINGS_BUILDS := release_1_0 current policy_free polarity_free gates_8 gates_4 gates_cost
+SETTINGS_BUILDS := release_1_0 current without_list policy_free polarity_free gates_8 gates_4 gates_cost
 settings_release_1_0    := SYNTH_KEEP_ALL_REGISTERS=1
 settings_current        :=
-settings_policy_free    := SYNTH_KEEP_ALL_REGISTERS=0 SYNTH_REGISTER_POLICY=free
+settings_without_list   := SYNTH_KEEP_LIST=
+settings_policy_free    := SYNTH_KEEP_ALL_REGISTERS=0 SYNTH_KEEP_LIST= SYNTH_REGISTER_POLICY=free
 settings_polarity_free  := SYNTH_KEEP_ALL_REGISTERS=1 SYNTH_SAME_POLARITY=0
 settings_gates_8        := SYNTH_KEEP_ALL_REGISTERS=1 SYNTH_GATE_MIN_BITS=8
 settings_gates_4        := SYNTH_KEEP_ALL_REGISTERS=1 SYNTH_GATE_MIN_BITS=4
@@ -94,9 +96,10 @@ $(SETTINGS_DIR)/%/$(TOP).v: $(SYNTH_INPUTS) FORCE
 $(SETTINGS_DIR)/settings.rpt: $(foreach build,$(SETTINGS_BUILDS),$(SETTINGS_DIR)/$(build)/$(TOP).v) scripts/synthesis_settings.py
 	python3 scripts/synthesis_settings.py $(foreach build,$(SETTINGS_BUILDS),$(build)=$(SETTINGS_DIR)/$(build)) --out $@
 
-$(SETTINGS_DIR)/register_kinds.rpt: $(SETTINGS_DIR)/release_1_0/$(TOP).v $(SETTINGS_DIR)/current/$(TOP).v scripts/register_kinds.py
+$(SETTINGS_DIR)/register_kinds.rpt: $(SETTINGS_DIR)/release_1_0/$(TOP).v $(SETTINGS_DIR)/without_list/$(TOP).v \
+  scripts/register_kinds.py
 	python3 scripts/register_kinds.py --kept $(SETTINGS_DIR)/release_1_0/registers.tsv \
-	  --relaxed $(SETTINGS_DIR)/current/registers.tsv --out $@
+	  --relaxed $(SETTINGS_DIR)/without_list/registers.tsv --out $@
 
 # One netlist for each lane count, one run at a time
 synth-lanes:
@@ -148,11 +151,13 @@ early: $(EARLY_INPUT) $(MACRO_LIBS)
 PROJECT_CHECKS  := check-floorplan-final vt-share eqcheck scan-sim xsim port-skew formal views
 SIGNOFF_FAILED  := $(LAYOUT_DIR)/signoff.failed
 SIGNOFF_LOG     := $(LAYOUT_DIR)/signoff.log
+# --record writes the run's main figures into runs/signoff.csv, which later runs are held to
+SIGNOFF_FLAGS   ?=
 
 signoff-run: $(SYNTH_NETLIST) $(MACRO_LIBS) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
   $(RELEASE_VIEWS)
 	@rm -f $(SIGNOFF_FAILED) $(SIGNOFF_LOG)
-	$(SIGNOFF) run $(CONFIG) 2>&1 | tee $(SIGNOFF_LOG) || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG) || touch $(SIGNOFF_FAILED)
 
 signoff: signoff-run
 	@failed=""; \

@@ -20,8 +20,8 @@ LAYOUT_FAST_LIBS ?= $(LIB_FF) $(LIB_FF_SLVT) $(MACRO_LIBS)
 # OUTLINE
 # The bounding box of the L, sized at RTL freeze so that routed cells fill 53% of what macros, halos
 # and the notch leave (run 006). The feed points in signoff/gme.toml follow it.
-DIE_WIDTH          ?= 228.5
-DIE_HEIGHT         ?= 228.5
+DIE_WIDTH          ?= 222.25
+DIE_HEIGHT         ?= 222.25
 NOTCH_WIDTH_SHARE  ?= 0.40
 NOTCH_HEIGHT_SHARE ?= 0.35
 CORE_MARGIN        ?= 1.08
