@@ -19,9 +19,10 @@ LAYOUT_FAST_LIBS ?= $(LIB_FF) $(LIB_FF_SLVT) $(MACRO_LIBS)
 
 # OUTLINE
 # The bounding box of the L, sized at RTL freeze so that routed cells fill 53% of what macros, halos
-# and the notch leave (run 006). The feed points in signoff/gme.toml follow it.
-DIE_WIDTH          ?= 222.25
-DIE_HEIGHT         ?= 222.25
+# and the notch leave (run 012_recovery for release 1.1, run 006 for 1.0). The feed points in
+# signoff/gme.toml follow it.
+DIE_WIDTH          ?= 222.75
+DIE_HEIGHT         ?= 222.75
 NOTCH_WIDTH_SHARE  ?= 0.40
 NOTCH_HEIGHT_SHARE ?= 0.35
 CORE_MARGIN        ?= 1.08
