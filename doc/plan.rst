@@ -255,41 +255,201 @@ are 4,050 input beats, both small beside the block passes.
 Size
 ----
 
-The plan started from about 54,000 cells. Synthesis of the frozen RTL at
-``H_LANES`` = 2 gives 79,166 cells, 25,588 of them registers, on 24,813 um2
-(``make synth``). The table gives each unit's share from a build that keeps the
-modules for counting (``make synth-units``, 78,896 cells, optimised across the
-module borders as the flat build is). The SRAM wrappers are counted with their
-pin-edge registers, and the SRAMs themselves are six of their cells.
+The plan started from about 54,000 cells. Synthesis of the release 1.1 RTL at
+``H_LANES`` = 2 gives 74,959 standard cells, 24,140 of them registers, and
+12,432 um2 of standard cells (``make synth``; release 1.0: 79,160 cells, 25,588
+registers, 13,118 um2). The table gives each unit's share from a build that
+keeps the modules for counting (``make synth-units``, optimised across the
+module borders as the flat build is; it keeps 340 registers fewer than the
+flat build, whose list of registers kept by name applies to it only in part). The SRAM wrappers are counted with their pin-edge registers, and
+the SRAMs themselves are six of their cells.
 
-=======================  =======================  ======  =========  ==========
-Module                   Instances                Cells   Registers  Area (um2)
-=======================  =======================  ======  =========  ==========
-``gme_warp``             u_warp                   38,090  12,635     6,503
-``gme_detector``         u_detector               13,343  4,569      2,211
-``gme_fitter``           u_fitter                 11,640  2,360      1,739
-``gme_frontend``         u_frontend               5,231   2,191      913
-``gme_matcher``          u_matcher                3,713   955        563
-``gme_sram_256x256``     u_feat0, u_feat1, u_ref  2,476   1,491      8,759
-``gme_sram_256x128``     u_lb, u_src              1,643   538        3,024
-``gme_model_table``      u_model_table            694     520        168
-``gme_output``           u_output                 543     207        101
-``gme_sram_256x64``      u_corr                   280     113        732
-``gme_sync``, top level  u_rst_sync               1,243   9          75
-Total                                             78,896  25,588     24,787
-=======================  =======================  ======  =========  ==========
+=======================  =======================  ======  =========  ==========  =========
+Module                   Instances                Cells   Registers  Area (um2)  Registers
+                                                                                 in 1.0
+=======================  =======================  ======  =========  ==========  =========
+``gme_warp``             u_warp                   34,869  11,457     5,968       12,635
+``gme_detector``         u_detector               13,080  4,450      2,161       4,569
+``gme_fitter``           u_fitter                 11,561  2,342      1,728       2,360
+``gme_frontend``         u_frontend               5,005   2,125      884         2,191
+``gme_matcher``          u_matcher                3,282   697        477         955
+``gme_sram_256x256``     u_feat0, u_feat1, u_ref  2,347   1,431      8,738       1,491
+``gme_sram_256x128``     u_lb, u_src              1,652   538        3,027       538
+``gme_model_table``      u_model_table            620     452        148         520
+``gme_output``           u_output                 535     207        100         207
+``gme_sram_256x64``      u_corr                   228     95         725         113
+``gme_sync``, top level  u_rst_sync               1,252   6          76          9
+Total                                             74,431  23,800     24,030      25,588
+=======================  =======================  ======  =========  ==========  =========
 
-The plan had no count by unit, so all that can be said is where the cells went.
-A third of them are registers, one cell each. The warp evaluator holds half of all
-registers: the transpose buffer between the horizontal and vertical lanes and the
-pipeline of the horizontal group (4,210), the fetch unit's source and window
-words (2,117), the sequencer's geometry and pass state (1,364) and the load
-setup (1,103). The lanes' carry-save trees take one full-adder cell for each bit of
-each adder. The SRAM wrappers keep 256-bit write and read data at the
-pins (2,142 registers). Synthesis also keeps every register that the RTL names,
-also those that are constant or equal to another from reset on, so that the
-layout can be compared with the RTL register by register. Nothing was added or
+The plan had no count by unit, so the table shows only where the cells went. A
+third of them are registers, one cell each. The warp evaluator holds half of
+all registers: the transpose buffer between the horizontal and vertical lanes
+and the pipeline of the horizontal group, the fetch unit's source and window
+words, the sequencer's geometry and pass state and the load setup. The lanes'
+carry-save trees take one full-adder cell for each bit of each adder. The SRAM
+wrappers keep 256-bit write and read data at the pins. Nothing was added or
 left out to reach a size.
+
+Where the area goes (release 1.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 (commit 1ffa43d) has 25,588 registers and 90,216 placed cells, and
+``make check-floorplan-final`` reads 16,085 um2 of standard cells and taps. The
+tables below come from the release 1.0 RTL and layout, counted at commit
+27a5cb9 (``make synth-settings`` and ``make layout-cells``; on a later RTL the
+same targets count that RTL). The expected savings are estimates from the
+synthesis counts and the 1.0 layout logs. They were set down while the first
+trial layouts of the recovery were running, before any of them was judged; the
+measured savings are in Recovery below.
+
+Registers by unit and kind (``make synth-settings``, register_kinds.rpt). The
+first three kinds come from the register records of two syntheses of the same
+RTL, one that keeps every register (1.0) and one that lets constant and equal
+ones go: constant from reset on, equal to another, and never read (565 of these
+were already removed in 1.0). The kept registers are sorted by where they sit
+(SRAM wrapper pin registers) and by their RTL name: storage (line, block and
+transpose buffers, tables, queues, stream registers), pipeline stages of the
+datapath (carry-save halves, partial products, delayed operands), and state and
+control. The name patterns are in the script and are a reading of the RTL, not
+a timing proof.
+
+===============  ========  ======  ======  ======  ========  ========  ========  =======  ========
+Unit             Constant  Equal   Never   SRAM    Storage   Pipeline  State,    Total    Expected
+                                   read    pins              stages    control            saving
+===============  ========  ======  ======  ======  ========  ========  ========  =======  ========
+u_frontend       34        22      2       0       1,948     0         187       2,193    56
+u_detector       41        74      4       0       3,716     453       281       4,569    119
+u_matcher        4         13      0       0       83        478       377       955      17
+u_fitter         14        4       0       0       543       1,418     381       2,360    18
+u_model_table    48        18      288     0       454       0         0         808      66
+u_warp           470       482     322     0       6,853     3,261     1,410     12,798   1,111
+u_output         0         0       0       0       197       0         10        207      0
+SRAM wrappers    78        0       112     2,064   0         0         0         2,254    78
+top level        0         6       0       0       0         0         3         9        6
+Total            689       619     728     2,064   13,794    5,610     2,649     26,153   1,471
+===============  ========  ======  ======  ======  ========  ========  ========  =======  ========
+
+The expected saving is every constant and equal register and the never-read
+ones that 1.0 still kept (163); 565 never-read registers were already gone. The
+wrapper pin registers set the three-cycle read of every SRAM port and stay;
+storage, pipeline stages and state stay unless the RTL shows one that neither
+the function nor a timing report needs (see Recovery).
+
+Cost of each synthesis setting, each relaxed alone from 1.0's settings
+(``make synth-settings``, settings.rpt; counted, not laid out; standard cells
+only, the six SRAMs apart):
+
+==============================================  ======  ========  =========  =====
+Build                                           Cells   Std um2   Registers  Gates
+==============================================  ======  ========  =========  =====
+1.0: keep policy, every register kept,          79,160  13,117.7  25,588     1,120
+same polarity, gates from 16 bits
+set_keep_registers dropped (this release)       75,141  12,447.4  24,117     1,073
+policy free as well                             74,822  12,383.2  24,058     1,072
+same polarity dropped                           79,160  13,117.7  25,588     1,120
+gates from 8 bits                               79,220  13,321.4  25,588     2,264
+gates from 4 bits                               79,299  13,380.8  25,588     2,597
+gate floor left to cost and drive               79,055  13,366.1  25,588     2,611
+==============================================  ======  ========  =========  =====
+
+Keeping every register costs 1,471 registers, 4,019 cells and 670 um2. The free
+policy saves 59 registers more, but it names registers as it likes, and the rtl
+check's pairing has already failed once on names (run 011_release), so the keep
+policy stays. Same polarity costs nothing here. A lower gate floor adds gates
+faster than it removes multiplexers: 8 bits gives 1,144 more gates for 204 um2
+more. The 1.0 tree report (run 011_release, tree stage) shows why the floor
+stays at 16 as well: leaves aim at 37.5 ps of slew and drive up to 64 pins,
+most leaf nets hold 14 to 16 sinks, the tree reaches the gates 163 ps before
+its last register, and a gated net of ten registers or fewer gets no tree at
+all, which the clock checks of sign-off fail. More, smaller gates would each
+take that early arrival onto their enable path and leave short nets to mend by
+hand.
+
+Cells that layout adds (``make layout-cells`` on the 1.0 layout, run
+011_release):
+
+======================  =======  =========  ==================================================
+Kind                    Cells    um2        Expected saving (um2)
+======================  =======  =========  ==================================================
+Synthesized registers   25,588   9,331.2    536: 1,471 registers at 0.365 um2 (7,462.6 um2 at
+                                            synthesis)
+Synthesized logic       52,899   5,657.2    240: the logic of the removed registers
+Timing repair           7,625    602.9      120: the tree stage repaired setup with scan_en
+                                            free, 4,458 endpoints, most of them SE pins and
+                                            shift links that sign-off never times at 889 ps
+Hold buffers            2,934    176.4      40: fewer registers and scan links
+Clock tree              797      144.8      5
+Taps and end caps       5,081    148.2      0 on the same outline
+Port buffers            353      22.6       0: one a port
+Design-rule repair      20       1.6        0
+Total                   95,297   16,084.8   about 940 (5.8%)
+======================  =======  =========  ==================================================
+
+The savings that the tables justify come to about 6% of routed cell area, short
+of the 10% that this release aims at. The rest has to come from the RTL
+(Recovery).
+
+Recovery (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every saving that the tables justify went into the trial layouts of run
+012_recovery, each routed on the 1.0 outline (228.5 x 228.5 um) and measured by
+``make check-floorplan-final`` (standard cells and taps):
+
+======================================================  ======  =======  ======
+Trial                                                   Cells   um2      vs 1.0
+======================================================  ======  =======  ======
+Release 1.0 (run 011_release)                           95,297  16,085
+1.0 netlist; setup repaired in functional mode only     93,320  15,979   -0.7%
+Constant, equal and unread registers go (1.0 RTL)       87,646  15,089   -6.2%
+and the RTL changes (with the delta stage change)       86,752  14,925   -7.2%
+and global placement without its own buffering          84,611  14,794   -8.0%
+the same at a placement density of 0.70                 84,859  14,787   -8.1%
+1.1 RTL, 223 registers kept by name, 6 threads          85,367  14,904   -7.3%
+Release 1.1 netlist (packed sums, 235 kept)             86,423  15,057   -6.4%
+======================================================  ======  =======  ======
+
+Three attempts of different kinds, each founded on a report, were made:
+
+- Synthesis. Constant, equal and unread registers go (1,471 in 1.0's RTL). The
+  first rtl check of such a netlist (run 012_recovery) failed 58 registers
+  behind 223 that it could not pair once merged, so those 223 keep their names
+  (``tools/rtl_check_keep.txt``, written from the check's points by
+  ``scripts/keep_list.py``); after two more checks, and the model sum and carry
+  arrays of the warp groups packed so that their bits have one name, the list
+  holds 235 and the check passes. The other registers still go.
+- RTL. Seven candidates were found and tested against 1.0 with a per-cycle
+  trace of every output on every bench run; four changes (345 registers) were
+  kept: the front end's spare luma register, the widths of the warp output's
+  shifted error words, the one-entry horizontal block queue and the matcher's
+  copies of values that hold until read. A fifth, which took the delta row step
+  of the vertical group from the broadcast without its two stages, matched 1.0
+  at every port but changed the shear-parameter pipeline, and was taken back.
+  The big stores (transpose buffer, source halves, load-stage and skid spares,
+  row buffer, order queue) all fill in the bench runs and stay.
+- Layout. Setup repair at the tree and route stages ran with ``scan_en`` free
+  and timed SE pins and shift links at 889 ps, which sign-off never times; it
+  now runs in functional mode, as placement did. Timing-driven global placement
+  kept 4,000 buffers of its own, where repair_design after a plain global
+  placement buffers the same nets with 1,500 cells (and setup came out
+  12 ps better). A denser placement changed nothing. The clock-gate floor stays
+  at 16 (above).
+
+The best trial reached 8.0%. Release 1.1 reaches 6.4% on the 1.0 outline
+(15,057 um2): the rtl check needs 235 merged registers under their own names,
+the packed sums keep more bits apart, and the delta stage change was taken
+back. That is short of the 10% aimed at. What limits it:
+
+- Scan: every register is a scan cell, 0.365 um2 against 0.292 for the plain
+  flop, so 24,140 registers carry 1,770 um2 of scan swap, 12% of the routed
+  cell area.
+- Registers that stay: 13,794 of storage, 5,610 pipeline stages and 2,064 SRAM
+  wrapper pin registers set the cycle timing of 1.0 that every port keeps.
+- The ``scan_en`` tree: about 900 buffers and 128 um2 to reach 24,000 SE pins
+  within the slew limit.
+- Hold buffers (2,735 and 164 um2 on the 1.0 outline), most on D pins at the
+  FF corner and on scan links in shift mode.
 
 Floorplan
 ---------
@@ -322,14 +482,25 @@ east end of the south arm, so the stall and the shear parameters never cross the
 notch. Macros sit flush with the core edge or at least 14 um from it, and their
 M4 pin edges face the logic that uses them.
 
-Outline at RTL freeze. The RTL was frozen at commit a23c521. The outline is a
-228.5 x 228.5 um bounding box (die_area_um2 52,212 for the box, 44,903 for the
-L), with the notch at x 137.1 to 228.5 and y 148.5 to 228.5. On the routed
-database of that commit (run 006_final) standard cells with taps and ties take
-16,172 um2 of the 30,784 um2 left by macros, halos and the notch, which is
-52.5%. The box was found over 13 routed tries between 226 and 230 um
-(run 005_outline), because repair moves the cell area by up to 400 um2 from
-one box to the next.
+Outline of release 1.1. The RTL of release 1.1 was frozen at commit 18bd691,
+once the bench, coverage and mutants had passed on it. The outline is a 222.75 x
+222.75 um bounding box (die_area_um2 49,618 for the box, 42,671 for the L), with
+the notch at x 133.65 to 222.75 and y 144.79 to 222.75; the notch keeps 40% of
+the width by 35% of the height, and pins and macros keep the sides and order of
+1.0. It was sized from the routed cell area of the first try of the recovery on
+the 1.0 outline (14,904 um2, 48.4%), in five routed tries at 221.5, 222.25 and
+222.75 um (run 012_recovery). On the routed database of commit 5f1e553 standard
+cells with taps and ties take 15,054 um2 of the 28,559 um2 left by macros, halos
+and the notch, which is 52.7%.
+
+Outline at RTL freeze of release 1.0. The RTL was frozen at commit a23c521. The
+outline is a 228.5 x 228.5 um bounding box (die_area_um2 52,212 for the box,
+44,903 for the L), with the notch at x 137.1 to 228.5 and y 148.5 to 228.5. On
+the routed database of that commit (run 006_final) standard cells with taps and
+ties take 16,172 um2 of the 30,784 um2 left by macros, halos and the notch,
+which is 52.5%. The box was found over 13 routed tries between 226 and 230 um
+(run 005_outline), because repair moves the cell area by up to 400 um2 from one
+box to the next.
 
 Sizing of the first cut. The L has 40,000 - 80 x 70 = 34,400 um2. The macros take
 3 x 2,793 + 2 x 1,404 + 702 = 11,889 um2, and their 2 um halos about 1,900 um2,
