@@ -3,7 +3,8 @@ Brezno-GME integration notes
 
 Brezno-GME is delivered as one flat hard macro. ``make views`` writes the views
 that the core integrator receives into ``build/views``, from the finished layout
-of ``make layout``. The figures below come from the sign-off run 011_release.
+of ``make layout``. The figures below are those of release 1.1 (run
+013_release, commit e7218bc) unless a run is named.
 
 Views
 -----
@@ -14,9 +15,9 @@ File               Contents
 ``gme.gds``        Merged layout, standard cells included, SRAMs as the kit's empty cells
 ``gme.lef``        Abstract: outline, pins, supply straps and routing blockages
 ``gme.v``          Final netlist, without fill
-``gme.spef``       Parasitics of the routed layout (the kit's extraction rules)
-``gme_func.sdc``   Functional constraints as signed off, written out flat
-``gme_shift.sdc``  Scan shift constraints as signed off, written out flat
+``gme.spef``       Parasitics of the routed layout, extracted by OpenROAD with the kit's rules
+``gme_func.sdc``   Functional constraints as sign-off reads them, written out flat
+``gme_shift.sdc``  Scan shift constraints as sign-off reads them, written out flat
 ``gme_ss.lib``     Timing model at SS (0.63 V, 100 C), library ``gme_ss``
 ``gme_ff.lib``     Timing model at FF, library ``gme_ff``
 =================  ==============================================================
@@ -43,16 +44,16 @@ input with at most one clock period (889 ps) to the macro pin.
 Outline and pins
 ----------------
 
-The macro is an L inside a 228.5 x 228.5 um box. The notch in the northeast
-(x 137.1 to 228.5, y 148.5 to 228.5) is left for the reference cache and holds
+The macro is an L inside a 222.75 x 222.75 um box (228.5 um in release 1.0).
+The notch in the northeast (x 133.65 to 222.75, y 144.79 to 222.75) is left for the reference cache and holds
 no cells, pins, wires or supply straps of the macro. The LEF gives the full box
 as its size. The top routes over the macro only on M8 and M9, so each layer from
 M7 down is blocked whole over the L, less a clearance of 0.1 um round each pin.
 M8 and M9 keep the drawn shapes, with the VDD and VSS pins on the M9 straps.
 ``scripts/clip_lef_notch.py`` builds these blockages from the writer's merged
 and drawn abstracts, takes the notch, as the DEF's die area gives it, out of
-every one, and fails if a pin lies there. In run 011_release the abstract holds
-1,296 blockage rectangles (96,097 in run 008, before this change). ``make views``
+every one, and fails if a pin lies there. In run 013_release the abstract holds
+1,263 blockage rectangles (96,097 in run 008, before that abstract was built). ``make views``
 reads it back in a fresh session with the kit's technology LEF alone, and fails
 if its size, pins, pin layers or shapes differ from the layout, or if a pin or
 blockage lies in the notch. The kit's technology LEF has no OVERLAP layer, so the L itself is not
@@ -62,16 +63,16 @@ the notch.
 =======================================  =====  =====  ===================
 Pins                                     Edge   Layer  Position (um)
 =======================================  =====  =====  ===================
-``s_axis_tdata[255:0]``                  West   M4     y 5.0 to 127.4
-``s_axis_tvalid``, ``s_axis_tlast``      West   M4     y 127.8 and 128.3
-``s_axis_tready``                        West   M4     y 128.8
-``rst_n``, ``scan_en``                   West   M4     y 129.2 and 129.7
-``scan_in[15:0]``                        West   M4     y 130.2 to 137.1
-``clk``                                  West   M4     y 114.3
-``m_axis_tdata[63:0]``                   South  M5     x 147.9 to 189.2
-``m_axis_tvalid``, ``m_axis_tlast``      South  M5     x 167.9 and 169.2
-``m_axis_tready``                        South  M5     x 168.5
-``scan_out[15:0]``                       South  M5     x 142.8 to 194.2
+``s_axis_tdata[255:0]``                  West   M4     y 5.0 to 122.2
+``s_axis_tvalid``, ``s_axis_tlast``      West   M4     y 122.6 and 123.0
+``s_axis_tready``                        West   M4     y 123.5
+``rst_n``, ``scan_en``                   West   M4     y 123.9 and 124.4
+``scan_in[15:0]``                        West   M4     y 124.8 to 131.5
+``clk``                                  West   M4     y 111.4
+``m_axis_tdata[63:0]``                   South  M5     x 144.1 to 184.4
+``m_axis_tvalid``, ``m_axis_tlast``      South  M5     x 163.6 and 164.9
+``m_axis_tready``                        South  M5     x 164.3
+``scan_out[15:0]``                       South  M5     x 139.2 to 189.3
 =======================================  =====  =====  ===================
 
 Supply
@@ -79,7 +80,7 @@ Supply
 
 ``VDD`` and ``VSS`` are pins on the M9 straps, 1.6 um wide and alternating every
 5 um across the L. The grid was judged with feed points on M9 under a bump array
-of 50 um pitch for each rail, which gave 1.37% (9.6 mV) static drop at TT. A top that
+of 50 um pitch for each rail, which gave 1.26% (8.8 mV) static drop at TT (1.37% in release 1.0). A top that
 feeds the straps more sparsely must judge the drop again. Signals inside the
 macro use M1 to M7, and M8 and M9 carry only its grid.
 
@@ -89,16 +90,16 @@ Power
 Power at TT on the bench's workload run (50.2 us at 889 ps, activity of the
 final netlist, parasitics of the routed layout):
 
-===================================  =========
-Part                                 Power
-===================================  =========
-Total                                33.0 mW
-SRAMs (specified figures)            14.55 mW
-Clock tree and clock gates           5.88 mW
-Registers                            9.36 mW
-Combinational logic                  3.20 mW
-Leakage (included above)             0.098 mW
-===================================  =========
+===================================  =========  ===========
+Part                                 Power      Release 1.0
+===================================  =========  ===========
+Total                                31.45 mW   33.00 mW
+SRAMs (specified figures)            14.55 mW   14.55 mW
+Clock tree and clock gates           5.49 mW    5.88 mW
+Registers                            8.51 mW    9.36 mW
+Combinational logic                  2.91 mW    3.20 mW
+Leakage (included above)             0.088 mW   0.098 mW
+===================================  =========  ===========
 
 The SRAMs count the specified 3.0 mW for each 256x256, 2.0 mW for each 256x128
 and 1.5 mW for the 256x64, because their Liberty holds only placeholder power.
@@ -106,10 +107,12 @@ and 1.5 mW for the 256x64, because their Liberty holds only placeholder power.
 Clock and port timing
 ---------------------
 
-``clk`` drives the tree's root buffer next to its pin. The register insertion
-delay, midway between early and late arrival, is 281 to 312 ps at SS (mean 294
-ps) and 167 to 192 ps at FF (mean 178 ps), so the top's tree must reach the
-``clk`` pin that much earlier than its own registers. Every port register lies within 30 ps of the mean arrival, and the port
+``clk`` drives the tree's root buffer next to its pin. The mean register
+insertion delay, midway between early and late arrival, is 272.5 ps at SS and
+167.3 ps at FF (sign-off's figures; 295.3 and 178.7 ps in release 1.0), so the
+top's tree must reach the ``clk`` pin that much earlier than its own registers.
+With the derates, register arrivals span 227.8 ps (early) to 314.9 ps (late) at
+SS and 139.3 to 194.4 ps at FF (model check, block side). Every port register lies within 30 ps of the mean arrival, and the port
 budgets count from that mean:
 
 ==========================================  ================  ================
@@ -137,42 +140,42 @@ the constraints), the other the model as a black box in a top of one cell. Both
 apply ``constraints/gme_views.sdc``. The check fails if an input slack, an
 output arrival, the minimum period or the tree latency without derate differs by
 more than 1 ps, and it writes ``build/views/model_check.rpt``. The figures below
-are from ``make views`` in run 011_release.
+are from ``make views`` in run 013_release.
 
 The block's port delays count from the register nearest the mean clock arrival.
 The model has no registers, so in its top the same constraints count from the
 clock edge at the port. Its input slacks then read larger in setup by that
-register's late latency and smaller in hold by its early latency (306.4 and
-262.6 ps at SS, 184.5 and 161.9 ps at FF). The table gives the model's input
+register's late latency and smaller in hold by its early latency (284.4 and
+241.5 ps at SS, 174.3 and 151.5 ps at FF). The table gives the model's input
 slacks from the same register, and the report also lists them as run.
 
 ===============================  ================  ========  ========  ========  ========
 Ports                            Check (ps)        SS block  SS model  FF block  FF model
 ===============================  ================  ========  ========  ========  ========
-``s_axis_tdata``, tvalid, tlast  setup slack       132.43    132.43    287.72    287.72
-``s_axis_tdata``, tvalid, tlast  hold slack        23.22     23.21     6.83      6.83
-``m_axis_tready``                setup slack       94.85     94.85     210.69    210.69
-``m_axis_tready``                hold slack        74.48     74.48     39.71     39.71
-``scan_in``                      setup slack       201.29    201.29    360.08    360.08
-``scan_in``                      hold slack        48.12     48.11     20.41     20.41
-``rst_n``                        setup slack       834.74    untimed   865.30    untimed
+``s_axis_tdata``, tvalid, tlast  setup slack       133.32    133.32    283.35    283.35
+``s_axis_tdata``, tvalid, tlast  hold slack        37.85     37.86     10.71     10.72
+``m_axis_tready``                setup slack       101.11    101.12    219.45    219.46
+``m_axis_tready``                hold slack        81.08     81.08     37.81     37.81
+``scan_in``                      setup slack       199.40    199.41    354.81    354.81
+``scan_in``                      hold slack        57.87     57.87     19.46     19.47
+``rst_n``                        setup slack       844.37    untimed   868.90    untimed
 ``scan_en``                      setup and hold    untimed   untimed   untimed   untimed
-``s_axis_tready``                latest arrival    530.19    530.34    289.34    289.47
-``s_axis_tready``                earliest arrival  454.33    453.99    251.78    251.57
-``m_axis_tdata``, tvalid, tlast  latest arrival    557.98    558.15    309.71    309.81
-``m_axis_tdata``, tvalid, tlast  earliest arrival  434.61    434.52    249.50    249.32
-``scan_out``                     latest arrival    657.37    657.78    366.44    366.66
-``scan_out``                     earliest arrival  432.19    432.12    246.91    246.79
-``clk``, register to register    minimum period    862.88    862.88    476.92    476.92
-``clk``, tree to all sinks       latency, min      153.08    161.13    96.11     101.17
-``clk``, tree to all sinks       latency, max      323.62    308.21    199.88    190.36
-``clk``, tree without derate     latency, min      161.13    161.13    101.17    101.17
-``clk``, tree without derate     latency, max      308.21    308.21    190.36    190.36
-``clk``, flops only              latency, min      251.40    --        150.10    --
-``clk``, flops only              latency, max      323.62    --        199.88    --
+``s_axis_tready``                latest arrival    499.78    499.93    273.92    274.05
+``s_axis_tready``                earliest arrival  424.49    424.48    237.18    236.99
+``m_axis_tdata``, tvalid, tlast  latest arrival    559.71    559.84    313.56    313.65
+``m_axis_tdata``, tvalid, tlast  earliest arrival  406.15    405.94    234.78    234.74
+``scan_out``                     latest arrival    598.16    598.20    341.98    342.01
+``scan_out``                     earliest arrival  374.69    374.66    215.56    215.49
+``clk``, register to register    minimum period    859.19    859.19    476.52    476.52
+``clk``, tree to all sinks       latency, min      109.71    115.48    71.43     75.19
+``clk``, tree to all sinks       latency, max      314.94    299.94    194.38    185.12
+``clk``, tree without derate     latency, min      115.48    115.48    75.19     75.19
+``clk``, tree without derate     latency, max      299.94    299.94    185.12    185.12
+``clk``, flops only              latency, min      227.77    --        139.25    --
+``clk``, flops only              latency, max      314.94    --        194.38    --
 ===============================  ================  ========  ========  ========  ========
 
-Every slack, arrival and period agrees within 0.5 ps, which is taken to be the
+Every slack, arrival and period agrees within 0.25 ps, which is taken to be the
 interpolation in the model's tables. The differences over 1 ps are these:
 
 * The model carries the tree's latency as its clock pin's internal latency, to
@@ -180,7 +183,7 @@ interpolation in the model's tables. The differences over 1 ps are these:
   ``constraints/gme_derate.sdc`` applies. The block's latency with the derate is
   therefore 5% longer at the late end and 5% shorter at the early end. Without
   the derate both agree. The minimum is at the SRAMs' clock pins, which the
-  tree reaches 54 ps (FF) to 98 ps (SS) before the first flop. The flops' own
+  tree reaches 68 ps (FF) to 118 ps (SS) before the first flop. The flops' own
   spread (early minimum to late maximum) is not in the model.
 * ``rst_n`` has no input delay in the constraints, only the maximum delay of
   889 ps to the synchronizer, which the model leaves out. It is therefore
@@ -202,15 +205,93 @@ read, then came out without wire delays, 8.7 ps early at FF, and the sessions
 reported -1.11 ps of hold at ``scan_in``. The models themselves do not depend on
 that order (the FF model is the same file either way).
 
+Hand-off constraints
+--------------------
+
+``gme_func.sdc`` and ``gme_shift.sdc`` are the constraints of each mode as
+sign-off reads them, written out flat from the finished layout so that a top
+reads them without the project's files. They start with ``set_units -time ps
+-capacitance fF`` and hold the clock, the case analysis of ``scan_en``, the port
+budgets, the exceptions of ``rst_n``, the driving cell of every input
+(``BUFx4_ASAP7_75t_R``, ``clk`` included, about 5 ps at SS), the 4 fF load of
+every output and the derates of ``constraints/gme_derate.sdc``: 5% on cells and
+wires, 10% on the SRAMs.
+
+=============================  ==========================  ==========================
+Constraint                     ``gme_func.sdc``            ``gme_shift.sdc``
+=============================  ==========================  ==========================
+``clk`` period, propagated     889 ps                      4,000 ps
+Clock uncertainty              27 ps setup, 8 ps hold      27 ps setup, 8 ps hold
+``scan_en`` (case analysis)    0                           1
+Port budgets                   Clock and port timing       40% of the period
+``rst_n`` to the synchronizer  889 ps at most, no hold     889 ps at most, no hold
+Derate on cells and wires      0.95 early, 1.05 late       0.95 early, 1.05 late
+Derate on the SRAMs            0.90 early, 1.10 late       0.90 early, 1.10 late
+Driving cell of every input    ``BUFx4_ASAP7_75t_R``       ``BUFx4_ASAP7_75t_R``
+Load of every output           4 fF                        4 fF
+=============================  ==========================  ==========================
+
+``make views`` holds them to sign-off. Each mode is timed at SS and at FF in a
+fresh session that reads only ``gme.v``, ``gme.spef``, that mode's constraints
+and that corner's Liberty, as a top does; the worst setup and hold slack of
+each session must agree with sign-off's figures for the same layout within
+1 ps (``build/views/handoff_check.rpt``; the sessions leave out a delay term of
+the router's timer that sign-off's timer lacks). In run 013_release:
+
+=====  ======  =====  ========  ========  ==========  ===========================================  ====
+Mode   Corner  Check  Hand-off  Sign-off  Difference  Hand-off endpoint                            Note
+=====  ======  =====  ========  ========  ==========  ===========================================  ====
+func   SS      setup  30.52     30.66     -0.14       u_fitter.u_solver.u_mac.acc[55]$_DFFE_PP_/D
+func   SS      hold   26.65     26.67     -0.02       u_warp.u_fetch.src_buffer[955]$_DFFE_PP_/SI
+func   FF      setup  214.99    214.93    +0.06       u_output.not_full_q$_DFF_P_/D
+func   FF      hold   8.37      8.38      -0.01       u_warp.u_load.look_mat[0][16]$_DFF_P_/SI
+shift  SS      setup  838.67    838.66    +0.01       u_rst_sync.stage1$_DFF_P_/D
+shift  SS      hold   26.65     26.67     -0.02       u_warp.u_fetch.src_buffer[955]$_DFFE_PP_/SI
+shift  FF      setup  866.32    866.33    -0.00       u_rst_sync.stage1$_DFF_P_/D
+shift  FF      hold   8.37      8.38      -0.01       u_warp.u_load.look_mat[0][16]$_DFF_P_/SI
+=====  ======  =====  ========  ========  ==========  ===========================================  ====
+
+A copy of the functional constraints without the eight derate lines failed all
+four functional figures on the release 1.1 layout (setup +42.3 ps and hold
++9.8 ps at SS, +22.4 and +4.0 ps at FF); ``make handoff-check-try SDC=FILE``
+runs the check on any copy. The check compares worst slacks only: a change that
+moves no worst path, such as a lost exception on ``rst_n`` hold, passes it.
+The released parasitics are extracted by OpenROAD with the kit's rules and
+layer and via resistances, as sign-off extracts them; on the 1.0 layout they
+matched sign-off's line for line but for the date, while the router's own
+extraction gave 10% more wire capacitance and put worst setup at SS 9.8 ps short.
+
+Reference register of the port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the macro's registers
+(Clock and port timing). SDC cannot state a mean, so the constraints name the
+clock pin of one register with ``-reference_pin`` in every input and output
+delay, and a timer adds that pin's clock arrival to each budget: the late
+arrival for setup and the early one for hold, at each corner, with the derates.
+The register has no other role: it stands for the tree's mean insertion delay,
+midway between early and late arrival over the rising-edge registers, with the
+SRAMs and clock gates left out. At a top its arrival includes the top's own
+latency to ``clk``, so the budgets move with the top's tree.
+
+The register is picked when the views are written, with SS and FF loaded and
+the parasitics read, as the one nearest the mean at both corners, so another
+layout may pick another one. Release 1.0's constraints named
+``u_detector.in_tag[1]``, picked at SS alone without parasitics, which lay
+6.8 ps before the mean at FF. Release 1.1's constraints name
+``u_detector.row_word[4][2]``, a register of the detector's row store; the
+recovery left both it and ``u_detector.in_tag[1]`` in place. Sign-off picks
+the nearest register at each corner on its own.
+
 Scan and reset
 --------------
 
-There are 16 chains of 1,599 or 1,600 flops, from ``scan_in[i]`` to
+There are 16 chains of 1,508 or 1,509 flops (24,139 scan flops), from ``scan_in[i]`` to
 ``scan_out[i]``, shifted with ``scan_en`` high and the clock gates open through
 their test enables. The scan flops have only an inverting output, so a chain
 inverts at every stage. ``rst_n`` is active low and must stay asserted for at
 least 16 clock cycles. The macro clears ``s_axis_tready`` at the third clock
-edge after assertion, as ``doc/interface.rst`` describes.
+edge after assertion, as the interface notes describe (Brezno-GME interface).
 
 Estimates
 ---------

@@ -5,8 +5,8 @@ Brezno-GME is the AV1 global motion estimator of one encoder core. It finds
 corners on decimated luma, matches them against the previous frame, fits an
 affine model, and scores candidate models by warping 8x8 blocks with the AV1
 shear filter. It is one flat hard macro on ASAP7, closed at 889 ps (1.125 GHz),
-with about 79,000 cells and six SRAMs. What is seen at the ports is specified in
-``doc/interface.rst``. This note gives the structure, the memories, the unit
+with about 75,000 cells and six SRAMs. What is seen at the ports is specified in
+the interface notes (Brezno-GME interface). This note gives the structure, the memories, the unit
 interfaces, the throughput, the floorplan, clocking, reset, scan, power and the
 timing budget.
 

@@ -1,5 +1,52 @@
-Brezno-GME release 1.0
-======================
+Brezno-GME releases
+===================
+
+Release 1.1
+-----------
+
+Release 1.1 of the Brezno-GME hard macro is commit e7218bc (tag
+``release-1.1``), with the RTL frozen at commit 18bd691. It keeps the function,
+the clock and every target of 1.0 and recovers area and power: constant and
+equal registers go in synthesis, except the 235 that the rtl check needs by
+name; four RTL changes take out 345 registers that neither the function nor a
+timing report needs (every output matches 1.0 cycle for cycle on every bench
+run); the layout repairs setup in functional mode and places without its own
+buffering; and the outline is redrawn at 52.7%. The views are those of 1.0 and
+a hand-off constraint check more; ``gme.spef`` is now extracted as sign-off
+extracts it, and the constraints carry the derates, drivers and loads and name
+the port budgets' reference register (Integration notes, Hand-off constraints).
+Run 013_release gives the clean build, run 012_recovery the trials.
+
+One ``make signoff`` from a clean checkout of the release commit gave SIGNOFF
+PASS (30 passed; frozen, antenna, levels and faults not applicable), and the
+project's own checks passed; ``signoff run signoff/gme.toml --release`` on the
+same tree gave SIGNOFF PASS as well (30 passed, 28.9 minutes), with the release
+bars and the record compared. ``signoff/pending`` is empty.
+
+======================================  ==========================  ==========================
+Figure                                  Release 1.1 (run 013)       Release 1.0 (run 011)
+======================================  ==========================  ==========================
+Setup slack, SS, func                   +30.7 ps at 889 ps          +40.2 ps
+Hold slack, FF                          +8.4 ps                     +8.1 ps
+Die                                     222.75 um box, 49,618 um2   228.5 um box, 52,212 um2
+Routed utilization                      52.7%                       52.3%
+Cells                                   74,959 synthesized,         79,160 synthesized,
+                                        81,696 placed               90,216 placed
+Registers                               24,140                      25,588
+Power at TT, workload                   31.45 mW                    33.0 mW
+Static IR drop at TT                    1.26%                       1.37%
+Throughput                              65.7 cycles a block         65.7 cycles a block
+======================================  ==========================  ==========================
+
+Open in 1.1: the area recovery reached 6.4% of routed cell area on the 1.0
+outline, against an aim of 10% (plan, Size, Recovery); the RTL changes rest on
+reasoning and a per-cycle comparison with 1.0, not on a proof; 200 compare
+points of the rtl check rest on random cycles; mutants 19, 28 and 108 rest on
+arguments and mutant 95 on ``make formal``; the estimates of 1.0 (SRAM timing
+and power, fitter start-up) stand.
+
+Release 1.0
+-----------
 
 Release 1.0 of the Brezno-GME hard macro is commit 1ffa43d, with the RTL frozen
 at commit 98583c3. It was made with one ``make signoff`` from a clean checkout of
@@ -10,7 +57,7 @@ PASS as well (30 passed, the same four not applicable, 22.8 minutes), with the
 release bars and the record compared. ``signoff/pending`` is empty.
 
 Views
------
+~~~~~
 
 =====================  =========================================================
 View                   Where
@@ -27,11 +74,11 @@ Constraints            ``build/views/gme_func.sdc``, ``build/views/gme_shift.sdc
 The committed LEF and models are what a clean build gives, which the sign-off
 checks (``rebuilt``). ``make views`` also reads the abstract back against the
 layout and holds each model to the block's own timing within 1 ps.
-``doc/integration.rst`` gives the outline, pins, supply, clock insertion delay,
+The integration notes give the outline, pins, supply, clock insertion delay,
 port budgets, power, scan and reset.
 
 Main figures
-------------
+~~~~~~~~~~~~
 
 ======================================  ==========================================
 Figure                                  Run 011_release
@@ -46,7 +93,7 @@ Throughput                              65.7 cycles a block
 ======================================  ==========================================
 
 Open items
-----------
+~~~~~~~~~~
 
 No sign-off check is open. These rest on estimates or arguments:
 
@@ -60,7 +107,7 @@ No sign-off check is open. These rest on estimates or arguments:
 * The models leave out the ``rst_n`` exceptions and the derate on clock-to-output.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clean checkout, with ``build`` empty or linked to an empty folder::
 
@@ -68,5 +115,5 @@ From a clean checkout, with ``build`` empty or linked to an empty folder::
 
 This synthesizes the RTL, runs every layout stage to the merged GDS, writes the
 views, runs the whole sign-off and then the project's own checks
-(26.5 minutes on 8 threads). ``make test`` runs the sign-off of sources,
+(26.5 minutes on 8 threads for 1.0). ``make test`` runs the sign-off of sources,
 bench, coverage and mutants alone.

@@ -108,7 +108,7 @@ cell::
     gme_ff: worst slack max 231.36  worst slack min -1.11
 
 The FF hold figure is on ``scan_in`` paths with ideal input edges and is stated in
-``doc/integration.rst``. The model writer warned that it leaves out path exceptions with ``-to``, so
+the integration notes. The model writer warned that it leaves out path exceptions with ``-to``, so
 the models time ``rst_n`` as a synchronous input. No check was run on the views themselves.
 
 The LEF, read after the run, showed that the abstract writer had put a blockage over the

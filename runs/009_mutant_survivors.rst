@@ -1,7 +1,7 @@
 Equivalence tries on two surviving mutants
 ==========================================
 
-Four mutants survive the bench within the bars (``runs/008_release.rst``). An attempt was made to
+Four mutants survive the bench within the bars (run 008_release). An attempt was made to
 settle two of them with the equivalence checker, on 2026-12-25 against the RTL of a23c521:
 
 * mutant 19, ``u_lb.read_qq`` stuck at 1 as the condition of ``rdata <= rd_out``, applied to

@@ -19,4 +19,6 @@ Run                   Date        Commit or netlist                             
 006_final             2026-12-25  a23c521 (HEAD a5aaf5c), 78,895 cells          routed GDS, 228.5 x 228.5       +24.0 ps (+28.8)   0        +3.6 ps (+7.8)   3 edges       0    16,172            52.5%
 008_release           2026-12-25  362f515, clean clone, 78,895 cells            make signoff, GDS, views        +24.0 ps (+28.8)   0        +3.6 ps (+7.8)   3 edges       0    16,172            52.5%
 011_release           2026-12-25  1ffa43d, clean clone, 79,166 cells            make signoff, GDS, views        +26.1 ps (+40.2)   0        +8.2 ps (+8.1)   6 edges       0    16,085            52.3%
+012_recovery          2026-12-25  trials, 27a5cb9 to fb3dedf                    18 routed GDS, 220 to 228.5     +0.2 to +35.0 ps   0        +8.8 ps          2 to 9 edges  0    14,787 to 15,979  48.0 to 54.2%
+013_release           2026-12-25  e7218bc, clean clone, 74,959 cells            make signoff, GDS, views        +23.0 ps (+30.7)   0        +8.8 ps (+8.4)   5 edges       0    15,054            52.7%
 ====================  ==========  ============================================  ==============================  =================  =======  ===============  ============  ===  ================  =============
