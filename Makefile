@@ -28,7 +28,7 @@ EQCHECK_NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST)) $(SYNTH_NETLIST))
 EQCHECK_LIBS    := $(LIB_SS) $(LIB_SS_SLVT) $(MACRO_LIBS)
 PHYSICAL_CELLS  := TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL
 
-.PHONY: all synth synth-settings synth-units synth-lanes layout test formal early eqcheck signoff signoff-run vt-share tools-check macro-libs clean FORCE
+.PHONY: power-889 all synth synth-settings synth-units synth-lanes layout test formal early eqcheck signoff signoff-run vt-share tools-check macro-libs clean FORCE
 all: synth
 
 # CONTENT STAMPS
@@ -167,6 +167,15 @@ signoff: signoff-run
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: sign-off and project checks ran, none failed; verdict: $$(grep '^SIGNOFF ' $(SIGNOFF_LOG))"
+
+# POWER AT 889 PS
+# This layout's power with the functional clock at 889 ps, the period of release 1.1: sign-off's power
+# check alone, in a folder of its own, with the functional constraints at that period.
+POWER_889_DIR := build/signoff_power_889
+
+power-889: $(SYNTH_NETLIST) $(MACRO_LIBS) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v
+	$(SIGNOFF) run $(CONFIG) --only power -D func_sdc=constraints/gme_func_889.sdc \
+	  -D 'power_workload=test=workload +period_ns=0.889' --out $(POWER_889_DIR)
 
 # LAYOUT RESULTS
 layout: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v

@@ -49,6 +49,6 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 set reset_first_stage [get_pins -hierarchical *stage1*/D]
 # rst_n has no timing relation to clk and feeds only the synchronizer's first stage. Its path there is
 # bounded to one functional period in every mode.
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n] -to $reset_first_stage
+set_max_delay $gme_func_period -ignore_clock_latency -from [get_ports rst_n] -to $reset_first_stage
 # The synchronizer resolves a reset edge that lands near the clock, so the pin has no hold check.
 set_false_path -hold -from [get_ports rst_n] -to $reset_first_stage

@@ -1,5 +1,6 @@
 set_units -time ps -capacitance fF
 set gme_mode shift
+source constraints/gme_grade.sdc
 set gme_clock_period 4000
 
 source constraints/gme_clock.sdc

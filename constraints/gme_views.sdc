@@ -1,6 +1,7 @@
 set_units -time ps -capacitance fF
 set gme_mode func
-set gme_clock_period 889
+source constraints/gme_grade.sdc
+set gme_clock_period $gme_func_period
 set gme_port_drivers 0
 
 source constraints/gme_clock.sdc

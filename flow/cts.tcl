@@ -157,7 +157,7 @@ estimate_parasitics -placement
 report_clock_skew
 # Setup is repaired in functional mode, as place does. Sign-off times no path through a change of
 # scan_en (it is held at 0 in func and at 1 in shift), and shift runs at 4 ns, so repairing SE pins
-# and shift links at 889 ps only added buffers and upsized cells.
+# and shift links at the functional period only added buffers and upsized cells.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]

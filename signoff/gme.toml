@@ -1,6 +1,12 @@
 include = "signoff/gme.limits.toml"
 design = "design.json"
 
+# The functional constraints and the power workload. Sign-off reads those of this grade; the power at
+# 889 ps is read in a run of its own with both set to that period by -D (make power-889).
+[vars]
+func_sdc = "constraints/gme_func.sdc"
+power_workload = "test=workload"
+
 [files]
 synth = "build/synth/gme.v"
 def = "build/layout/final.def"
@@ -9,7 +15,7 @@ gds = "build/layout/final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/gme_func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"
@@ -67,6 +73,7 @@ reason = "asynchronous reset pin, synchronized by two flops without reset"
 # Feed points under the bump array, each rail at a 50 um pitch over the L, none in the notch.
 [power]
 mode = "func"
+workload = "$power_workload"
 
 [power.sources]
 VDD = [
