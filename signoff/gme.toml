@@ -56,6 +56,14 @@ built = "build/release/gme_ss.lib"
 committed = "views/gme_ff.lib"
 built = "build/release/gme_ff.lib"
 
+[[rebuilt]]
+committed = "views/gme_func.sdc"
+built = "build/release/gme_func.sdc"
+
+[[rebuilt]]
+committed = "views/gme_shift.sdc"
+built = "build/release/gme_shift.sdc"
+
 # CROSSINGS
 [[crossing]]
 scheme = "other"
