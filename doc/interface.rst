@@ -14,7 +14,8 @@ Ports
 =================  ===  =====  ======================================================
 Port               Dir  Width  Function
 =================  ===  =====  ======================================================
-``clk``            in   1      clock, 1.125 GHz in operation, 250 MHz in scan shift
+``clk``            in   1      clock, 1.2 GHz in operation (1.125 GHz in release
+                               1.1), 250 MHz in scan shift
 ``rst_n``          in   1      reset, active low, asynchronous to ``clk``
 ``s_axis_tdata``   in   256    input stream data
 ``s_axis_tvalid``  in   1      input stream valid

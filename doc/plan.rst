@@ -4,9 +4,10 @@ Brezno-GME plan
 Brezno-GME is the AV1 global motion estimator of one encoder core. It finds
 corners on decimated luma, matches them against the previous frame, fits an
 affine model, and scores candidate models by warping 8x8 blocks with the AV1
-shear filter. It is one flat hard macro on ASAP7, closed at 889 ps (1.125 GHz),
-with about 75,000 cells and six SRAMs. What is seen at the ports is specified in
-the interface notes (Brezno-GME interface). This note gives the structure, the memories, the unit
+shear filter. It is one flat hard macro on ASAP7 with about 75,000 cells and
+six SRAMs, in two speed grades: closed at 889 ps (1.125 GHz) in release 1.1
+(commit e7218bc) and at 833 ps (1.2 GHz) in release 1.2. What is seen at the
+ports is specified in the interface notes (Brezno-GME interface). This note gives the structure, the memories, the unit
 interfaces, the throughput, the floorplan, clocking, reset, scan, power and the
 timing budget.
 
@@ -245,10 +246,15 @@ Frame at 2160p, two models             Cycles
 259,200 block passes at 65.7 cycles    17,029,440
 Fitter start-up, largest measured      47,041
 Total                                  17,076,481
-Available at 60 frames a second        18,750,000
+At 60 frames a second, 1.125 GHz       18,750,000 available
+At 60 frames a second, 833 ps          20,008,003 available
 =====================================  ===============
 
-At 1.125 GHz that is 15.18 ms a frame, or 65.9 frames a second, 9% above 60.
+At 1.125 GHz (889 ps, release 1.1) that is 15.18 ms a frame, or 65.9 frames a
+second, 9% above 60. At 833 ps (1.2 GHz, release 1.2) the same cycles take
+14.22 ms, or 70.3 frames a second, 17% above 60; the cycle counts do not change
+with the period, since the RTL and the bench are those of release 1.1.
+
 The detector takes one sample a cycle, 129,600 cycles a frame, and the luma rows
 are 4,050 input beats, both small beside the block passes.
 
@@ -258,7 +264,8 @@ Size
 The plan started from about 54,000 cells. Synthesis of the release 1.1 RTL at
 ``H_LANES`` = 2 gives 74,959 standard cells, 24,140 of them registers, and
 12,432 um2 of standard cells (``make synth``; release 1.0: 79,160 cells, 25,588
-registers, 13,118 um2). The table gives each unit's share from a build that
+registers, 13,118 um2). At 833 ps (release 1.2) the same RTL gives 75,281 cells
+with the same registers. The table gives each unit's share from a build that
 keeps the modules for counting (``make synth-units``, optimised across the
 module borders as the flat build is; it keeps 340 registers fewer than the
 flat build, whose list of registers kept by name applies to it only in part). The SRAM wrappers are counted with their pin-edge registers, and
@@ -493,6 +500,13 @@ the 1.0 outline (14,904 um2, 48.4%), in five routed tries at 221.5, 222.25 and
 cells with taps and ties take 15,054 um2 of the 28,559 um2 left by macros, halos
 and the notch, which is 52.7%.
 
+Release 1.2 (833 ps) keeps the RTL frozen at commit 18bd691 and the outline,
+pins and macros of release 1.1: its bench, coverage and mutants passed on that
+RTL at 833 ps (run 014_grade_833), and no RTL change was made for the grade.
+Synthesis and layout at 833 ps put 15,077 um2 of cells and taps on the same
+28,559 um2, which is 52.8%, inside the band of 52.5% to 53.5% around the
+specification's 53%, so the outline did not move (run 015_release).
+
 Outline at RTL freeze of release 1.0. The RTL was frozen at commit a23c521. The
 outline is a 228.5 x 228.5 um bounding box (die_area_um2 52,212 for the box,
 44,903 for the L), with the notch at x 137.1 to 228.5 and y 148.5 to 228.5. On
@@ -514,8 +528,11 @@ and repair.
 Clocks, reset, scan and clock gating
 ------------------------------------
 
-* One clock, ``clk``, enters at the middle of the west edge. The tree's root
-  buffer sits at the pin, and a trunk runs east along the south arm and north
+* One clock, ``clk``, enters at the middle of the west edge. In release 1.2 it
+  runs at 833 ps (1.2 GHz) in functional mode, the project's own target for this
+  grade (``constraints/gme_grade.sdc``); the specification allows at most
+  889 ps, the period of release 1.1, which stays the 1.125 GHz grade. Scan shift
+  stays at 4.0 ns. The tree's root buffer sits at the pin, and a trunk runs east along the south arm and north
   into the west arm. SRAM clock pins hang on the register tree. About 300 ps of
   insertion delay is planned, with port registers within 30 ps of the mean
   arrival.
@@ -582,3 +599,99 @@ LVT, and pipeline stages are sized to 650 ps to keep margin for wire.
   no stage holds a wide carry-propagate add behind other logic.
 * Synthesis maps RVT and LVT only. SLVT comes in through a Vt swap by slack after
   placement and must stay at or below 25% of cells.
+
+Speed grade of release 1.2 (833 ps)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 runs ``clk`` at 833 ps (1.2 GHz) in functional mode, 56 ps below
+release 1.1's 889 ps, with the same 27 ps setup and 8 ps hold uncertainty, the
+same derates (5% on cells and wires, 10% on the SRAMs) and scan shift at 4.0 ns.
+The specification's limit is a period of at most 889 ps, so 833 ps is the
+project's own target. It is set once, in ``constraints/gme_grade.sdc``, which the
+flow's, the functional and the views' constraints read, and in ``design.json``
+(``period_ns`` and ``target_ns`` 0.833), so that the bench, the power workload
+and the sign-off record run at it. The bound on ``rst_n`` to the synchronizer
+follows the period. A register-to-register path keeps about 634 ps of logic and
+wire with LVT flops.
+
+The port budgets stay in the specification's picoseconds: 400 ps on the input
+stream, 440 ps on its ready, 470 ps on the result stream and 490 ps on the
+result ready. Scaled with the period they would be 375, 412, 440 and 459 ps,
+which would leave the block more of each cycle than the specification gives, so
+they are not scaled. Inside the block the ports keep 433, 393, 363 and 343 ps of
+the 833 ps cycle, less setup, derates and uncertainty.
+
+Where the 56 ps come from. Before any change of the layout, the release 1.1
+layout of run 013_release was timed at 833 ps, with the constraints changed
+alone and sign-off's parasitics (run 014_grade_833, step 1). Sign-off's slack
+check gave -25.3 ps at SS in functional mode, with 38 of 50,370 endpoints
+failing by 282 ps in all; hold did not move (+8.4 ps at FF) and shift mode
+passed. ``make timing-classes`` times the same layout and parasitics with
+OpenROAD, takes every endpoint within 300 ps of failing, splits the worst path of
+each into cell and wire delay and the capture-minus-launch clock skew (with the
+reconvergence credit), and sorts the endpoints into the classes below, the first
+rule that matches deciding:
+
+=====================================  =====  =======  =======  ====================  =====================================================
+Class (rule)                           Ends   Failing  Worst    Worst path: cell,     Fix planned and expected gain
+                                       <300            (ps)     wire, skew (ps)
+=====================================  =====  =======  =======  ====================  =====================================================
+Fitter multiplier and accumulator      256    16       -25.3    799.6, 6.3, -7.6      Setup repair at 833 ps at placement, after the tree
+(ends in ``u_fitter.u_solver.u_mac``)                                                 and on global routes; then SLVT by slack on the cells
+                                                                                      of paths that still fail. An SLVT twin is about 19%
+                                                                                      faster than LVT and 38% faster than RVT at SS (kit
+                                                                                      Liberty, one mid-table entry of four cells), over
+                                                                                      100 ps on this 800 ps path.
+                                                                                      A further multiplier stage is held back: it would
+                                                                                      add a cycle to each multiply of the solver.
+Warp lanes' multiply-add trees         1,838  1        -0.6     769.6, 1.7, -19.6     Setup repair; a few ps.
+(ends in ``u_warp.u_hgroup``,
+``u_warp.u_vgroup``)
+Fitter divider, scorer and control     1,183  16       -13.1    772.9, 9.5, -14.1     Setup repair, then SLVT by slack, as for the
+(other ends in ``u_fitter``)                                                          multiplier.
+Warp control, fetch and load           2,574  3        -5.0     765.7, 1.4, -19.7     Setup repair.
+(other ends in ``u_warp``)
+SRAM reads (starts on an SRAM pin)     0      0        >300     -                     None: registered at the pin edge.
+Registered output ready, stall         115    0        +116.8   611.1, 22.0, -31.3    None.
+fan-out (starts on a stall register)
+Shear-parameter broadcast              10     0        +260.1   510.5, 3.6, -3.9      None.
+(starts on ``bc_*`` or ``slot_*``
+alpha to delta)
+Port paths (start or end on a port)    626    0        +35.2    194.4, 23.7, -        None: the budgets do not move in ps.
+Others (detector and the rest)         3,350  2        -4.2     747.4, 23.9, -15.4    Setup repair.
+=====================================  =====  =======  =======  ====================  =====================================================
+
+Every class is set by cell delay: wires take at most 3.1% of the worst register
+paths' data delay (11% on the worst port path), and the skew of -7.6 to -19.7 ps on the failing classes lies within
+the tree's skew bound of 30 ps. No failing path
+calls for a register copy, a region, a tree change or an RTL change, and the
+stall and the shear parameters keep their full cycle with 117 and 260 ps to
+spare. The flow had repaired the release 1.1 netlist at 889 ps from -171.4 ps after
+global placement to +23.0 ps after routing (the router's own timer) with LVT
+and RVT sizing alone, and had stopped there because its target is 0 ps, so
+repair at 833 ps was expected to cover the failing paths' 25 ps on its own, with
+the SLVT swap (up to 20% of the cells) behind it. Sign-off's timing of step 1
+came before the first layout at 833 ps; the class table was completed while
+and after that layout ran, and it names the two fixes that the run applied.
+
+Result (run 014_grade_833, step 2). Synthesis at 833 ps and the flow's repair
+closed the grade without SLVT: the swap found no failing path at placement,
+after the tree or on global routes and changed no cell, and no violation was
+left after detailed routing, so no ECO stage was needed. Sign-off reads +20.95 ps
+of setup at SS and +8.47 ps of hold at FF. The same classes on the release 1.2
+layout (``make timing-classes``):
+
+=====================================  =====  =======  =======  ====================
+Class                                  Ends   Failing  Worst    Worst path: cell,
+                                       <300            (ps)     wire, skew (ps)
+=====================================  =====  =======  =======  ====================
+Fitter multiplier and accumulator      250    0        +21.0    731.7, 14.0, -20.3
+Warp lanes' multiply-add trees         1,607  0        +37.2    717.9, 6.3, -13.6
+Fitter divider, scorer and control     1,152  0        +24.8    705.7, 13.7, -37.0
+Warp control, fetch and load           2,520  0        +44.3    705.4, 4.1, -34.7
+SRAM reads                             0      0        >300     -
+Registered output ready, stall         11     0        +203.4   517.4, 26.8, -29.1
+Shear-parameter broadcast              9      0        +259.2   476.5, 14.9, -32.2
+Port paths                             642    0        +56.8    167.4, 21.8, -
+Others                                 3,085  0        +42.8    703.9, 13.9, -21.8
+=====================================  =====  =======  =======  ====================
