@@ -404,7 +404,8 @@ handoff-check-try: $(HANDOFF_INPUTS) $(SPEF) scripts/handoff_check.py $(LAYOUT_D
 
 # RELEASED VIEWS
 # make release-views writes the LEF, both timing models and the flat constraints of both modes for
-# release into build/release, once the read-back, the model check and the hand-off check have passed. The writer's comment on the first line names the router,
+# release into build/release, the LEF once the read-back and the models once the model check have
+# passed. The writer's comment on the first line names the router,
 # so it is replaced by one that names this target. make commit-views copies them to views/, where they
 # are committed, and sign-off holds the committed copies equal to a fresh build.
 RELEASE_DIR   ?= build/release
@@ -428,8 +429,10 @@ $(RELEASE_DIR)/gme_%.lib: $(VIEWS_DIR)/gme_%.lib $(VIEWS_DIR)/model_check.rpt
 	{ echo '/* $(RELEASE_NOTE) */'; sed '1{/^\/\*.*\*\/$$/d}' $<; } > $@
 	@! grep -qi '$(notdir $(firstword $(PNR)))' $@ || { echo "release-views: $@ still names the router"; rm -f $@; exit 1; }
 
-# The constraints are written with a note of their own that names the target.
-$(RELEASE_DIR)/gme_%.sdc: $(VIEWS_DIR)/gme_%.sdc $(VIEWS_DIR)/handoff_check.rpt
+# The constraints are written with a note of their own that names the target. Their check against
+# sign-off's figures needs a sign-off of the layout, which reads the released views, so it follows
+# in make views rather than here.
+$(RELEASE_DIR)/gme_%.sdc: $(VIEWS_DIR)/gme_%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
