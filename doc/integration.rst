@@ -3,8 +3,24 @@ Brezno-GME integration notes
 
 Brezno-GME is delivered as one flat hard macro. ``make views`` writes the views
 that the core integrator receives into ``build/views``, from the finished layout
-of ``make layout``. The figures below are those of release 1.1 (run
-013_release, commit e7218bc) unless a run is named.
+of ``make layout``. The figures below are those of release 1.2 (run
+015_release, commit 0aabb31) unless a run or release is named.
+
+Speed grades
+------------
+
+=======  ============  ==========  ==================================================
+Release  Commit        ``clk``     Use
+=======  ============  ==========  ==================================================
+1.2      0aabb31       833 ps      1.2 GHz grade, this note
+1.1      e7218bc       889 ps      1.125 GHz grade, the specification's limit
+=======  ============  ==========  ==================================================
+
+Both grades have the same RTL (frozen at commit 18bd691), function, ports, pin
+order, outline and cycle behaviour; scan shift runs at 4.0 ns in both. They
+differ in synthesis and layout, which were redone at 833 ps for release 1.2, in
+the constraints, the power and the timing views. A top takes the views of the
+grade that it builds, each from its own commit.
 
 Views
 -----
@@ -29,17 +45,21 @@ slow corner's minimum period (865 ps for 469 ps). The models are written from
 cell on the inputs, so that no driver enters the model's arcs. With the present
 writer a model from the functional constraints came out the same.
 
-The LEF and both timing models of a release are also committed in ``views/``.
-``make release-views`` writes them into ``build/release`` once the abstract's
-read-back and the model check have passed, and the sign-off holds the committed
-copies equal to a fresh build (``[[rebuilt]]`` in ``signoff/gme.toml``).
-``make commit-views`` copies a new build over the committed ones.
+The LEF, both timing models and, from release 1.2 on, the constraints of both
+modes are also committed in ``views/``. ``make release-views`` writes them into
+``build/release``: the LEF once the abstract's read-back has passed, the models
+once the model check has passed, the constraints as written. The sign-off holds
+the committed copies equal to a fresh build (``[[rebuilt]]`` in
+``signoff/gme.toml``), and ``make views`` then holds the constraints to the
+sign-off's figures (Hand-off constraints). ``make commit-views`` copies a new
+build over the committed ones.
 
 Note that the model writer leaves out path exceptions with ``-to``. The
 maximum delay and the removed hold check from ``rst_n`` to the synchronizer are
 therefore missing from the models, which time ``rst_n`` as an ordinary
 synchronous input. At the top, ``rst_n`` must be constrained as an asynchronous
-input with at most one clock period (889 ps) to the macro pin.
+input with at most one clock period (833 ps in release 1.2, 889 ps in release
+1.1) to the macro pin.
 
 Outline and pins
 ----------------
@@ -80,26 +100,29 @@ Supply
 
 ``VDD`` and ``VSS`` are pins on the M9 straps, 1.6 um wide and alternating every
 5 um across the L. The grid was judged with feed points on M9 under a bump array
-of 50 um pitch for each rail, which gave 1.26% (8.8 mV) static drop at TT (1.37% in release 1.0). A top that
+of 50 um pitch for each rail, which gave 1.37% (9.6 mV) static drop at TT at
+833 ps (1.26% in release 1.1 at 889 ps, 1.37% in release 1.0). A top that
 feeds the straps more sparsely must judge the drop again. Signals inside the
 macro use M1 to M7, and M8 and M9 carry only its grid.
 
 Power
 -----
 
-Power at TT on the bench's workload run (50.2 us at 889 ps, activity of the
-final netlist, parasitics of the routed layout):
+Power at TT on the bench's workload run (47.1 us at 833 ps, 50.2 us at 889 ps;
+activity of the final netlist, parasitics of the routed layout). The release 1.2
+layout at 889 ps comes from ``make power-889``, sign-off's power check alone
+with the functional constraints and the workload at 889 ps:
 
-===================================  =========  ===========
-Part                                 Power      Release 1.0
-===================================  =========  ===========
-Total                                31.45 mW   33.00 mW
-SRAMs (specified figures)            14.55 mW   14.55 mW
-Clock tree and clock gates           5.49 mW    5.88 mW
-Registers                            8.51 mW    9.36 mW
-Combinational logic                  2.91 mW    3.20 mW
-Leakage (included above)             0.088 mW   0.098 mW
-===================================  =========  ===========
+===================================  ============  ============  ============  ===========
+Part                                 1.2, 833 ps   1.2, 889 ps   1.1, 889 ps   1.0, 889 ps
+===================================  ============  ============  ============  ===========
+Total                                32.96 mW      31.80 mW      31.45 mW      33.00 mW
+SRAMs (specified figures)            14.55 mW      14.55 mW      14.55 mW      14.55 mW
+Clock tree and clock gates           6.17 mW       5.78 mW       5.49 mW       5.88 mW
+Registers                            9.09 mW       8.52 mW       8.51 mW       9.36 mW
+Combinational logic                  3.15 mW       2.95 mW       2.91 mW       3.20 mW
+Leakage (included above)             0.092 mW      0.092 mW      0.088 mW      0.098 mW
+===================================  ============  ============  ============  ===========
 
 The SRAMs count the specified 3.0 mW for each 256x256, 2.0 mW for each 256x128
 and 1.5 mW for the 256x64, because their Liberty holds only placeholder power.
@@ -108,11 +131,12 @@ Clock and port timing
 ---------------------
 
 ``clk`` drives the tree's root buffer next to its pin. The mean register
-insertion delay, midway between early and late arrival, is 272.5 ps at SS and
-167.3 ps at FF (sign-off's figures; 295.3 and 178.7 ps in release 1.0), so the
-top's tree must reach the ``clk`` pin that much earlier than its own registers.
-With the derates, register arrivals span 227.8 ps (early) to 314.9 ps (late) at
-SS and 139.3 to 194.4 ps at FF (model check, block side). Every port register lies within 30 ps of the mean arrival, and the port
+insertion delay, midway between early and late arrival, is 296.7 ps at SS and
+178.4 ps at FF (sign-off's figures; 272.5 and 167.3 ps in release 1.1, 295.3
+and 178.7 ps in release 1.0), so the top's tree must reach the ``clk`` pin that
+much earlier than its own registers. With the derates, register arrivals span
+250.6 ps (early) to 329.4 ps (late) at SS and 149.9 to 200.3 ps at FF (model
+check, block side). Every port register lies within 30 ps of the mean arrival, and the port
 budgets count from that mean:
 
 ==========================================  ================  ================
@@ -140,39 +164,38 @@ the constraints), the other the model as a black box in a top of one cell. Both
 apply ``constraints/gme_views.sdc``. The check fails if an input slack, an
 output arrival, the minimum period or the tree latency without derate differs by
 more than 1 ps, and it writes ``build/views/model_check.rpt``. The figures below
-are from ``make views`` in run 013_release.
+are from ``make views`` in run 015_release.
 
 The block's port delays count from the register nearest the mean clock arrival.
 The model has no registers, so in its top the same constraints count from the
 clock edge at the port. Its input slacks then read larger in setup by that
-register's late latency and smaller in hold by its early latency (284.4 and
-241.5 ps at SS, 174.3 and 151.5 ps at FF). The table gives the model's input
+register's late latency and smaller in hold by its early latency (307.6 and
+264.0 ps at SS, 185.2 and 161.8 ps at FF). The table gives the model's input
 slacks from the same register, and the report also lists them as run.
 
 ===============================  ================  ========  ========  ========  ========
 Ports                            Check (ps)        SS block  SS model  FF block  FF model
 ===============================  ================  ========  ========  ========  ========
-``s_axis_tdata``, tvalid, tlast  setup slack       133.32    133.32    283.35    283.35
-``s_axis_tdata``, tvalid, tlast  hold slack        37.85     37.86     10.71     10.72
-``m_axis_tready``                setup slack       101.11    101.12    219.45    219.46
-``m_axis_tready``                hold slack        81.08     81.08     37.81     37.81
-``scan_in``                      setup slack       199.40    199.41    354.81    354.81
-``scan_in``                      hold slack        57.87     57.87     19.46     19.47
-``rst_n``                        setup slack       844.37    untimed   868.90    untimed
-``scan_en``                      setup and hold    untimed   untimed   untimed   untimed
-``s_axis_tready``                latest arrival    499.78    499.93    273.92    274.05
-``s_axis_tready``                earliest arrival  424.49    424.48    237.18    236.99
-``m_axis_tdata``, tvalid, tlast  latest arrival    559.71    559.84    313.56    313.65
-``m_axis_tdata``, tvalid, tlast  earliest arrival  406.15    405.94    234.78    234.74
-``scan_out``                     latest arrival    598.16    598.20    341.98    342.01
-``scan_out``                     earliest arrival  374.69    374.66    215.56    215.49
-``clk``, register to register    minimum period    859.19    859.19    476.52    476.52
-``clk``, tree to all sinks       latency, min      109.71    115.48    71.43     75.19
-``clk``, tree to all sinks       latency, max      314.94    299.94    194.38    185.12
-``clk``, tree without derate     latency, min      115.48    115.48    75.19     75.19
-``clk``, tree without derate     latency, max      299.94    299.94    185.12    185.12
-``clk``, flops only              latency, min      227.77    --        139.25    --
-``clk``, flops only              latency, max      314.94    --        194.38    --
+``s_axis_tdata``, tvalid, tlast  setup slack       110.90    110.90    249.16    249.16
+``s_axis_tdata``, tvalid, tlast  hold slack        17.86     17.86     8.67      8.67
+``m_axis_tready``                setup slack       69.66     69.66     178.26    178.26
+``m_axis_tready``                hold slack        58.16     58.16     28.85     28.85
+``scan_in``                      setup slack       178.53    178.54    331.35    331.35
+``scan_in``                      hold slack        42.82     42.82     9.81      9.81
+``rst_n``                        setup slack       783.69    untimed   811.27    untimed
+``s_axis_tready``                latest arrival    508.47    508.64    280.51    280.63
+``s_axis_tready``                earliest arrival  433.53    433.43    245.68    245.47
+``m_axis_tdata``, tvalid, tlast  latest arrival    578.03    578.22    318.25    318.36
+``m_axis_tdata``, tvalid, tlast  earliest arrival  413.24    413.08    235.26    235.14
+``scan_out``                     latest arrival    670.63    670.83    374.45    374.55
+``scan_out``                     earliest arrival  398.80    398.60    229.53    229.50
+``clk``, register to register    minimum period    812.64    812.64    453.91    453.91
+``clk``, tree to all sinks       latency, min      148.31    156.11    91.02     95.81
+``clk``, tree to all sinks       latency, max      329.38    313.70    200.28    190.74
+``clk``, tree without derate     latency, min      156.11    156.11    95.81     95.81
+``clk``, tree without derate     latency, max      313.70    313.70    190.74    190.74
+``clk``, flops only              latency, min      250.61    --        149.85    --
+``clk``, flops only              latency, max      329.38    --        200.28    --
 ===============================  ================  ========  ========  ========  ========
 
 Every slack, arrival and period agrees within 0.25 ps, which is taken to be the
@@ -183,10 +206,10 @@ interpolation in the model's tables. The differences over 1 ps are these:
   ``constraints/gme_derate.sdc`` applies. The block's latency with the derate is
   therefore 5% longer at the late end and 5% shorter at the early end. Without
   the derate both agree. The minimum is at the SRAMs' clock pins, which the
-  tree reaches 68 ps (FF) to 118 ps (SS) before the first flop. The flops' own
+  tree reaches 59 ps (FF) to 102 ps (SS) before the first flop. The flops' own
   spread (early minimum to late maximum) is not in the model.
 * ``rst_n`` has no input delay in the constraints, only the maximum delay of
-  889 ps to the synchronizer, which the model leaves out. It is therefore
+  833 ps to the synchronizer, which the model leaves out. It is therefore
   untimed in the model's top. The model still holds setup and hold arcs for
   ``rst_n``, so a top that gives it an input delay times it as a synchronous
   input, as the note under Views says.
@@ -220,11 +243,11 @@ wires, 10% on the SRAMs.
 =============================  ==========================  ==========================
 Constraint                     ``gme_func.sdc``            ``gme_shift.sdc``
 =============================  ==========================  ==========================
-``clk`` period, propagated     889 ps                      4,000 ps
+``clk`` period, propagated     833 ps                      4,000 ps
 Clock uncertainty              27 ps setup, 8 ps hold      27 ps setup, 8 ps hold
 ``scan_en`` (case analysis)    0                           1
 Port budgets                   Clock and port timing       40% of the period
-``rst_n`` to the synchronizer  889 ps at most, no hold     889 ps at most, no hold
+``rst_n`` to the synchronizer  833 ps at most, no hold     833 ps at most, no hold
 Derate on cells and wires      0.95 early, 1.05 late       0.95 early, 1.05 late
 Derate on the SRAMs            0.90 early, 1.10 late       0.90 early, 1.10 late
 Driving cell of every input    ``BUFx4_ASAP7_75t_R``       ``BUFx4_ASAP7_75t_R``
@@ -236,26 +259,46 @@ fresh session that reads only ``gme.v``, ``gme.spef``, that mode's constraints
 and that corner's Liberty, as a top does; the worst setup and hold slack of
 each session must agree with sign-off's figures for the same layout within
 1 ps (``build/views/handoff_check.rpt``; the sessions leave out a delay term of
-the router's timer that sign-off's timer lacks). In run 013_release:
+the router's timer that sign-off's timer lacks, see below). In run
+015_release:
 
 =====  ======  =====  ========  ========  ==========  ===========================================  ====
 Mode   Corner  Check  Hand-off  Sign-off  Difference  Hand-off endpoint                            Note
 =====  ======  =====  ========  ========  ==========  ===========================================  ====
-func   SS      setup  30.52     30.66     -0.14       u_fitter.u_solver.u_mac.acc[55]$_DFFE_PP_/D
-func   SS      hold   26.65     26.67     -0.02       u_warp.u_fetch.src_buffer[955]$_DFFE_PP_/SI
-func   FF      setup  214.99    214.93    +0.06       u_output.not_full_q$_DFF_P_/D
-func   FF      hold   8.37      8.38      -0.01       u_warp.u_load.look_mat[0][16]$_DFF_P_/SI
-shift  SS      setup  838.67    838.66    +0.01       u_rst_sync.stage1$_DFF_P_/D
-shift  SS      hold   26.65     26.67     -0.02       u_warp.u_fetch.src_buffer[955]$_DFFE_PP_/SI
-shift  FF      setup  866.32    866.33    -0.00       u_rst_sync.stage1$_DFF_P_/D
-shift  FF      hold   8.37      8.38      -0.01       u_warp.u_load.look_mat[0][16]$_DFF_P_/SI
+func   SS      setup  20.93     20.95     -0.02       u_fitter.u_solver.u_mac.acc[71]$_DFFE_PP_/D
+func   SS      hold   19.61     20.48     -0.87       u_frontend.u_skid.spare_data[0]$_DFFE_PP_/D
+func   FF      setup  171.49    171.38    +0.11       u_output.not_full_q$_DFF_P_/D
+func   FF      hold   8.48      8.47      +0.01       u_frontend.luma_first$_DFFE_PP_/SI
+shift  SS      setup  778.00    778.00    +0.01       u_rst_sync.stage1$_DFF_P_/D
+shift  SS      hold   19.61     20.48     -0.87       u_frontend.u_skid.spare_data[0]$_DFFE_PP_/D
+shift  FF      setup  808.87    808.87    -0.00       u_rst_sync.stage1$_DFF_P_/D
+shift  FF      hold   8.48      8.47      +0.01       u_frontend.luma_first$_DFFE_PP_/SI
 =====  ======  =====  ========  ========  ==========  ===========================================  ====
 
 A copy of the functional constraints without the eight derate lines failed all
 four functional figures on the release 1.1 layout (setup +42.3 ps and hold
 +9.8 ps at SS, +22.4 and +4.0 ps at FF); ``make handoff-check-try SDC=FILE``
 runs the check on any copy. The check compares worst slacks only: a change that
-moves no worst path, such as a lost exception on ``rst_n`` hold, passes it.
+moves no worst path, such as a lost exception on ``rst_n`` hold, passes it. Hold
+at SS comes 0.87 ps short of sign-off's in release 1.2, on an input of the
+stream: the constraints name one reference register for both corners, where
+sign-off picks the nearest register at each corner on its own.
+
+The delay term that the sessions leave out is one that the router's timer adds
+where inputs of a gate switch together; sign-off's timer does not count it. It
+only lengthens late paths, so a top timed with the router's timer and the term
+on reads the macro's setup slack smaller than sign-off's, which is the safe side,
+and reads the same hold. Its size follows the path: it is largest on carry
+chains of full adders, about 7 ps for each adder from carry in to carry out. On
+the release 1.0 layout, whose worst path at SS is such a chain in the warp's
+vertical group, it took 6.6 ps off the worst setup (33.6 ps against 40.2 ps).
+The same sessions with the term on gave, on the worst setup path at SS (the
+fitter's accumulator): 29.82 ps against 30.52 ps in release 1.1 (0.7 ps) and
+20.36 ps against 20.93 ps in release 1.2 (0.6 ps); at FF 0.17 and 0.27 ps; hold
+at both corners did not move. Other paths were not compared one by one: a top
+that times the macro with that timer should expect its setup slacks on
+carry-chain paths to read a few ps below sign-off's, 6.6 ps on the worst path
+seen so far, and needs no allowance on hold.
 The released parasitics are extracted by OpenROAD with the kit's rules and
 layer and via resistances, as sign-off extracts them; on the 1.0 layout they
 matched sign-off's line for line but for the date, while the router's own
@@ -280,8 +323,10 @@ layout may pick another one. Release 1.0's constraints named
 ``u_detector.in_tag[1]``, picked at SS alone without parasitics, which lay
 6.8 ps before the mean at FF. Release 1.1's constraints name
 ``u_detector.row_word[4][2]``, a register of the detector's row store; the
-recovery left both it and ``u_detector.in_tag[1]`` in place. Sign-off picks
-the nearest register at each corner on its own.
+recovery left both it and ``u_detector.in_tag[1]`` in place. Release 1.2's
+constraints name ``u_warp.u_out.carry_word[55]``, a register of the warp
+evaluator's output unit, since the layout redone at 833 ps moved the tree's
+mean. Sign-off picks the nearest register at each corner on its own.
 
 Scan and reset
 --------------

@@ -313,14 +313,14 @@ circle samples p0 to p15 lie at these offsets (dx, dy):
 
 Sample i is bright if p_i > c + t and dark if p_i < c - t. The sample is a
 corner if nine or more circularly consecutive circle samples are all bright, or
-all dark. Its score is the sum of |p_i - c| - t over every bright or dark sample
+all dark. Its score is the sum of \|p_i - c\| - t over every bright or dark sample
 (12 bits).
 
 Corners are capped before suppression. Within each 16-sample word of a row
 (x from 16k to 16k+15) only the first two corners in x are kept, and of those
 kept in the row only the first 16 in x. The rest take no further part. A kept
-corner P survives suppression unless a kept corner Q with |x_Q - x_P| <= 1 and
-|y_Q - y_P| <= 1 has a higher score, or an equal score and an earlier place in
+corner P survives suppression unless a kept corner Q with \|x_Q - x_P\| <= 1 and
+\|y_Q - y_P\| <= 1 has a higher score, or an equal score and an earlier place in
 raster order. Survivors are stored in raster order, at most 256 a frame.
 
 Each feature record holds x, y, the score and a patch. The patch is the 7x7
@@ -337,8 +337,8 @@ Matching
 Matching starts when a frame's luma ends without abort and the previous frame
 exists and was not aborted; otherwise the frame has no correspondences. For each
 current feature i in order, the candidates are the previous frame's features j
-with |y_j - y_i| <= R and |x_j - x_i| <= R. The distance is the sum of
-|q_i,k - q_j,k| over the 49 elements. The best is the smallest distance (the
+with \|y_j - y_i\| <= R and \|x_j - x_i\| <= R. The distance is the sum of
+\|q_i,k - q_j,k\| over the 49 elements. The best is the smallest distance (the
 lowest j on a tie) and the second is the smallest distance among the other
 candidates. The pair is accepted if best <= max_sad and there is no second
 candidate or 16 best < ratio second. Accepted pairs are stored in order of i, at
@@ -385,8 +385,8 @@ numerator and denominator both flipped when D < 0:
 and the hypothesis is the quantized (a2, a3, a4, a5, t0, t1).
 
 Inliers. For a model and a threshold T, correspondence (x, y, u, v) is an
-inlier if floor((|mat2 x + mat3 y + mat0/8 - 65536 u| +
-|mat4 x + mat5 y + mat1/8 - 65536 v|) / 4096) <= T.
+inlier if floor((\|mat2 x + mat3 y + mat0/8 - 65536 u\| +
+\|mat4 x + mat5 y + mat1/8 - 65536 v\|) / 4096) <= T.
 
 The best hypothesis has the most inliers at T = thr (the first on a tie). If it
 has fewer than 3, the status is 2. Otherwise refit k (k = 1 to ``refits``) takes

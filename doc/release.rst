@@ -1,11 +1,49 @@
 Brezno-GME releases
 ===================
 
+Release 1.2
+-----------
+
+Release 1.2 of the Brezno-GME hard macro is commit 0aabb31: the 1.2 GHz grade,
+with the functional clock at 833 ps, the project's own target below the
+specification's limit of 889 ps. The RTL is that of release 1.1 (frozen at
+commit 18bd691), and so are the function, the bench, the cycles at every port,
+the pins, the outline and every target but the period; scan shift stays at
+4.0 ns. Synthesis and layout were redone at 833 ps. The flow's setup repair
+closed the grade on its own: the Vt swap by slack found no failing path, so no
+cell is SLVT, no RTL change was needed and no ECO stage was run (plan, Timing
+budget). The views now include the flat constraints of both modes at 833 ps
+among the committed files. Run 014_grade_833 holds the timing of the 1.1 layout
+at 833 ps and the closure; run 015_release the clean build.
+
+One ``make signoff`` from a clean checkout of the release commit gave
+SIGNOFF PASS (30 passed; frozen, antenna, levels and faults not applicable, 36.4
+minutes), and the project's own checks passed; ``signoff run
+signoff/gme.toml --release`` on the same tree gave SIGNOFF PASS as well (30 passed, 31.4 minutes), with the
+release bars and the record compared. ``signoff/pending`` is empty.
+
+======================================  ==========================  ==========================
+Figure                                  Release 1.2 (run 015)       Release 1.1 (run 013)
+======================================  ==========================  ==========================
+Functional clock                        833 ps (1.2 GHz)            889 ps (1.125 GHz)
+Setup slack, SS, func                   +21.0 ps                    +30.7 ps
+Hold slack, FF                          +8.5 ps                     +8.4 ps
+SLVT share                              0%                          0%
+Die                                     222.75 um box, 49,618 um2   the same
+Routed utilization                      52.8%                       52.7%
+Cells                                   75,281 synthesized,         74,959 synthesized,
+                                        81,364 placed               81,696 placed
+Power at TT, workload                   32.96 mW (31.80 at 889 ps)  31.45 mW
+Static IR drop at TT                    1.37%                       1.26%
+Throughput                              65.7 cycles a block         65.7 cycles a block
+Frame rate at 2160p, two models         70.3 frames a second        65.9 frames a second
+======================================  ==========================  ==========================
+
 Release 1.1
 -----------
 
-Release 1.1 of the Brezno-GME hard macro is commit e7218bc (tag
-``release-1.1``), with the RTL frozen at commit 18bd691. It keeps the function,
+Release 1.1 of the Brezno-GME hard macro is commit e7218bc, with the RTL
+frozen at commit 18bd691. It is the 1.125 GHz grade (889 ps). It keeps the function,
 the clock and every target of 1.0 and recovers area and power: constant and
 equal registers go in synthesis, except the 235 that the rtl check needs by
 name; four RTL changes take out 345 registers that neither the function nor a
