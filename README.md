@@ -122,5 +122,5 @@ equivalence), OpenROAD, KLayout and SymbiYosys, all installed on the build machi
 
 CI (`.ci/run`) runs the model's self-checks, `make test`, the flow through placement, the floorplan
 check, the early sign-off, the equivalence check, the four-state reset simulation and the sequencer
-properties. On commit e7218bc it passed all nine steps in about 8.5 minutes from a clean clone with an
-empty HOME, beside a sign-off run on the same machine.
+properties. On commit 0c45a28 it passed all nine steps in 7.7 minutes from a clean clone with an
+empty HOME.
