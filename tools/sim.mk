@@ -1,15 +1,17 @@
 # FOUR-STATE RESET SIMULATION
 # poppy starts every register unknown; the bench checks that no control output stays unknown once
 # a 16-cycle reset has acted.
-XSIM_DIR    := build/xsim
+XSIM_DIR    ?= build/xsim
+# The design whose RTL runs; the ECO names its patched copy
+XSIM_DESIGN ?= design.json
 XSIM_MODELS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/verilog/$(macro).v) tb/cells/ICGx1_ASAP7_75t_L.sv
 
 .PHONY: xsim
 xsim: $(XSIM_DIR)/passed
 
-$(XSIM_DIR)/files.f: design.json $(XSIM_MODELS) tb/gme_reset_x_tb.sv FORCE
+$(XSIM_DIR)/files.f: $(XSIM_DESIGN) $(XSIM_MODELS) tb/gme_reset_x_tb.sv FORCE
 	@mkdir -p $(@D)
-	@{ python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'; \
+	@{ python3 -c 'import json; print("\n".join(json.load(open("$(XSIM_DESIGN)"))["files"]))'; \
 	  printf '%s\n' $(XSIM_MODELS) tb/gme_reset_x_tb.sv; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
