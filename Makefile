@@ -149,6 +149,8 @@ early: $(EARLY_INPUT) $(MACRO_LIBS)
 # verdict, and the target fails if any part failed or has no rule. The sign-off itself runs in a recipe
 # of its own, so that make -n prints it rather than running it.
 PROJECT_CHECKS  := check-floorplan-final vt-share eqcheck scan-sim xsim port-skew formal views
+# The ECO of release 1.3 on this layout, with its own sign-off and checks (flow/eco.mk)
+ECO_STAGES      := eco-signoff
 SIGNOFF_FAILED  := $(LAYOUT_DIR)/signoff.failed
 SIGNOFF_LOG     := $(LAYOUT_DIR)/signoff.log
 # --record writes the run's main figures into runs/signoff.csv, which later runs are held to
@@ -162,11 +164,12 @@ signoff-run: $(SYNTH_NETLIST) $(MACRO_LIBS) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR
 signoff: signoff-run
 	@failed=""; \
 	if [ -e $(SIGNOFF_FAILED) ]; then failed=" sign-off"; fi; \
-	for check in $(PROJECT_CHECKS); do \
+	for check in $(PROJECT_CHECKS) $(ECO_STAGES); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	echo "signoff: sign-off and project checks ran, none failed; verdict: $$(grep '^SIGNOFF ' $(SIGNOFF_LOG))"
+	echo "signoff: sign-off and project checks ran, none failed; verdict: $$(grep '^SIGNOFF ' $(SIGNOFF_LOG));" \
+	  "ECO: $$(grep '^SIGNOFF ' $(ECO_SIGNOFF_LOG))"
 
 # POWER AT 889 PS
 # This layout's power with the functional clock at 889 ps, the period of release 1.1: sign-off's power
@@ -195,3 +198,7 @@ tools-check:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQCHECK_DIR) $(KIT_COPY_DIR) $(LAYOUT_DIR)
+
+# FUNCTIONAL ECO
+include flow/eco.mk
+include tools/eco_compare.mk
