@@ -12,6 +12,7 @@ Speed grades
 =======  ============  ==========  ==================================================
 Release  Commit        ``clk``     Use
 =======  ============  ==========  ==================================================
+1.3      see below     833 ps      1.2 GHz grade with ``min_inliers``, an ECO of 1.2
 1.2      0aabb31       833 ps      1.2 GHz grade, this note
 1.1      e7218bc       889 ps      1.125 GHz grade, the specification's limit
 =======  ============  ==========  ==================================================
@@ -344,3 +345,30 @@ Estimates
 The SRAMs have only a typical Liberty view, which sign-off derates by 10% at
 every corner, and their power is the specified figure rather than a
 characterized one. The timing models and the power figures carry both estimates.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with one functional change, made as an ECO on its
+routed layout (plan, Functional ECO of release 1.3). The ports, pin order,
+outline, clock tree, power grid and the cycles at every port are those of
+release 1.2, and so are the constraints, the port budgets and the grade.
+
+The change is a new CONFIG field. ``min_inliers`` (bits 127:122) is the fewest
+inliers with which the fitter accepts its best hypothesis: 0 to 3 mean 3, and 4
+to 63 apply as written. MODEL status 2 then means that no hypothesis reached
+max(3, ``min_inliers``) inliers, and its inlier count is the best hypothesis's,
+0 to 62. Release 1.2 ignored these bits. A host that wrote anything there, as
+release 1.2's own cases did, must now write 0 to 3 to keep release 1.2's
+results. The interface notes of the release carry the field (``doc/interface.rst``
+in the patched copy that ``make eco-src`` writes).
+
+The views of release 1.3 are committed in ``views/eco`` under the names of
+``views``. The abstract equals release 1.2's. The timing models and constraints
+are written from the ECO's layout. The constraints name
+``u_corr.wdata_q[6]`` as the reference register of the port budgets, the one
+nearest the mean clock arrival of the ECO's layout at both corners (Reference
+register of the port budgets).
+The 12 new registers sit in scan chain 7, which now holds 1,521 flops against
+1,508 or 1,509 in the others, so a shift of every chain takes 1,521 cycles.
+

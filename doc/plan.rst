@@ -695,3 +695,111 @@ Shear-parameter broadcast              9      0        +259.2   476.5, 14.9, -32
 Port paths                             642    0        +56.8    167.4, 21.8, -
 Others                                 3,085  0        +42.8    703.9, 13.9, -21.8
 =====================================  =====  =======  =======  ====================
+
+Functional ECO of release 1.3
+-----------------------------
+
+Release 1.3 adds the configuration field ``min_inliers`` (CONFIG bits 127:122),
+the fewest inliers with which the fitter accepts its best hypothesis, as a
+functional ECO on the routed database of release 1.2. Values 0 to 3 keep the
+fixed minimum of three, so a host that writes 0 to 3 there sees release 1.2's
+behaviour. The frozen design's RTL, model, bench, cases, constraints and flow
+stay as they are, and ``make signoff`` still rebuilds release 1.2 and its routed
+DEF (MD5 35467e01453c). The change lives in ``eco/``: the patch, the list of the
+registers that it changes and the notes on its tests (``eco/README.rst``).
+
+The change
+~~~~~~~~~~
+
+The RTL change is the smallest that carries the field. ``cfg_t`` gains
+``min_inliers`` above its existing fields, the front end writes beat bits 127:122
+into bits 153:148 of each configuration bank, and the fitter accepts in
+``S_POST`` when the best count reaches max(3, ``min_inliers``). Every existing
+register keeps its name and index. Synthesis of the patched copy gives 12 new
+registers (the bank bits) and changes the next state of 15 (``u_fitter.state``,
+``status`` and ``inliers``). The model, the case generator, every case and the
+bench copy change with it, and a new run ``min_inliers`` sits on the acceptance
+boundary with each of the field's bits seen both ways.
+
+How the change comes into the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so ``scripts/eco_cones.py`` does it from the
+routed netlist of release 1.2 and the netlist synthesized from the patched copy.
+Registers, ports and macros carry the same names in both. Gates and nets do not,
+so nets are paired by function:
+
+* Every net of both netlists gets a signature from 4,096 random states of the
+  registers, ports and macro outputs that they share, a third of them mostly 0
+  and a third mostly 1, so that compares against small counts are reached.
+* Equal signatures are only candidates. Each pair is proved equal by SAT over
+  both nets' logic down to the shared registers, ports and macro outputs, and a
+  pair that the proof refutes or leaves undecided within its budget is dropped.
+* A repair point is a net of release 1.2's logic behind the changed registers
+  that, driven by some new function, gives every register behind it the new next
+  state. The values forced onto it in the random states show which function it
+  needs, a net of the new netlist that gives those values becomes its driver,
+  and SAT proves every register behind the point. Five points cover the 15
+  changed registers: one net behind ``inliers`` and ``status`` (11 registers)
+  and the data inputs of the four ``state`` bits.
+* The new drivers' logic comes in down to the nets proved equal: 100 cells. A
+  net of release 1.2 that would take three or more new loads feeds them through
+  a buffer of its own (22 buffers), so that its own paths keep their delay. The
+  21 cells of the old acceptance logic that lose every load are removed.
+* The 12 new bank registers are scan flops from the start. Each hangs on the
+  clock leaf of its bank's gate nearest to it, takes that register's scan
+  enable net, and joins its chain right after it.
+
+``make eco`` runs four steps, each on the database of the step before:
+
+=========  ======================================================================
+Step       Work
+=========  ======================================================================
+patch      edits from the cone step, fill taken out, new cells placed at the
+           mean place of the cells that they connect with and legalized with
+           every start cell locked, new registers clocked and stitched,
+           incremental global route of the touched nets
+route      detailed route, which goes on from the wires left
+repair     extraction, setup and hold repair with every start cell held, then
+           the LVT twin (same footprint) for RVT start cells on paths still
+           under the margin, incremental global and detailed route
+finish     fill, final DEF, netlist and GDS
+=========  ======================================================================
+
+The new logic lies in the fitter's control, at x 56 to 76 um and y 52 to 92 um,
+and the new registers beside their banks at x 56 to 61 um and y 90 to 96 um. The
+chains run from 1,508 to 1,521 flops. All 12 new registers sit in chain 7, the
+chain of both banks' leaf, which is 13 flops longer than the shortest chain.
+Release 1.2's chains ran from 1,508 to 1,509. The chain check and the scan shift
+simulation of all 16 chains pass on the patched database before routing and on
+the finished one.
+
+Repair aims at 12 ps of setup slack in the router's extraction, the worst that
+release 1.2 itself read at the same step (+12.3 ps, 8.6 ps under sign-off's), so
+that the new paths end no worse than the old ones. Before repair the routed ECO
+read -123.0 ps on 40 endpoints, all of them the fitter's control. Repair sized
+new cells and took the LVT twin of 19 start cells on those paths, reaching
++3.5 ps, with no hold miss (+9.0 ps at either corner) and no added cell.
+
+Three attempts came before this one (run 016_eco). Bringing in the changed
+registers' whole cones (319 cells) gave unsized logic 146 ps short. Cutting the
+cones at nets of equal random signature gave 21 cells but failed sign-off's
+equiv on all 15 registers, because uniform random states had missed the rare
+cases of small compares; the proofs and the biased states came from that.
+Proved pairs alone (95 cells) left a state decode net of release 1.2 with seven
+more loads, 35.5 ps short after repair, and repair moved start cells when it
+widened them; the repair points, the buffers and the held start cells came
+from that.
+
+Sign-off of the ECO's configuration reads +7.5 ps of setup at SS (release 1.2:
++21.0 ps) on release 1.2's own path from ``u_fitter.state[3]`` to
+``u_fitter.u_solver.uop[1]``, whose state decode also feeds the new buffers, and
++8.5 ps of hold at FF. Every start cell stands where it stood, the clock tree
+kept its cells, places and sinks but the 12 new registers, and M8, M9 and their
+vias did not change. Its goals bound each frozen figure at twice the cone step's
+estimate (134 cells in against 268, 21 out against 42, 19 resized against 80,
+345 nets rerouted against 500). Of the 345 nets, 134 are new and 21 are gone;
+of the 190 start nets with other wires, the edits and the repair touched 166 and
+the router moved 24 of its own accord, none of them a clock net
+(``build/eco/moved_nets.rpt``). The rtl check stands open as a fault of the
+sign-off command (``signoff/pending``).

@@ -1,6 +1,44 @@
 Brezno-GME releases
 ===================
 
+Release 1.3
+-----------
+
+Release 1.3 of the Brezno-GME hard macro adds the CONFIG field ``min_inliers``
+(bits 127:122): the fitter accepts its best hypothesis only with at least
+max(3, ``min_inliers``) inliers, and MODEL status 2 reports the best count when
+it falls short. Values 0 to 3 keep release 1.2's behaviour, and a host must now
+write 0 to 3 there to get it (integration notes, Release 1.3). The change was
+made as a functional ECO on release 1.2's routed database, which stays the
+frozen design: ``make signoff`` still rebuilds release 1.2 unchanged, and ``make
+eco`` applies the patch in ``eco/`` to a copy of the sources and brings the
+change into the routed layout (plan, Functional ECO of release 1.3; run
+016_eco). The ports, pins, outline, clock tree, grid and every target of
+release 1.2 stay; the abstract is unchanged.
+
+The ECO's configuration, ``signoff/gme_eco.toml``, passes every check but the
+rtl check, which reports 28 detector registers as different after pairing
+registers through a second read of the RTL that names the detector's arrays
+otherwise. That item stands open as a fault of the sign-off command, with the
+ECO's equiv check and ``make eco-eqcheck`` standing in, so release 1.3 is not
+signed off.
+
+======================================  ==========================  ==========================
+Figure                                  Release 1.3 (run 016)       Release 1.2 (run 015)
+======================================  ==========================  ==========================
+Setup slack, SS, func                   +7.5 ps                     +21.0 ps
+Hold slack, SS / TT / FF                +21.9 / +15.4 / +8.5 ps     +20.5 / +15.4 / +8.5 ps
+Synthesized cells, registers            75,193, 24,152              75,281, 24,140
+Placed cells                            81,477                      81,364
+Utilization                             52.8%                       52.8%
+Power at TT, workload, 833 ps           32.96 mW                    32.96 mW
+IR drop                                 1.37%                       1.37%
+Cycles a block (workload, ready low)    65.7, 65.7                  65.7, 65.7
+Cells added, removed, resized, moved    134, 21, 19, 0              -
+Nets rerouted                           345                         -
+Scan chains                             1,508 to 1,521 flops        1,508 to 1,509 flops
+======================================  ==========================  ==========================
+
 Release 1.2
 -----------
 

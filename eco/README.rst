@@ -103,4 +103,6 @@ release 1.2 (19, 28, 95 and 108). Throughput stays at 65.7 cycles a block.
 The layout step
 ---------------
 
-``make eco`` is described in the plan (Functional ECO of release 1.3).
+``make eco`` brings the change into release 1.2's routed database after checking the MD5 of its DEF
+(35467e01453c), and ``make eco-signoff`` signs the result off with ``signoff/gme_eco.toml``. The plan
+(Functional ECO of release 1.3) describes the steps, and run 016_eco records the trials and figures.

@@ -97,7 +97,13 @@ $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/eco_4_finish.odb flow/merge_gds.p
 	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out_file=$@ -r flow/merge_gds.py > $(ECO_LAYOUT_DIR)/final.gds.log 2>&1 \
 	  && test -s $@ || { tail -20 $(ECO_LAYOUT_DIR)/final.gds.log; rm -f $@; exit 1; }
 
-eco: $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.v $(ECO_LAYOUT_DIR)/final.gds
+# Nets with other wires than at the start: those that the edits and the repair touched, and those that the
+# router moved on its own
+$(ECO_DIR)/moved_nets.rpt: $(ECO_LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.def scripts/eco_moved_nets.py
+	python3 scripts/eco_moved_nets.py --start $(LAYOUT_DIR)/final.def --final $(ECO_LAYOUT_DIR)/final.def \
+	  --touched $(ECO_DIR)/touched_nets.txt $(ECO_DIR)/repaired_nets.txt --out $@
+
+eco: $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.v $(ECO_LAYOUT_DIR)/final.gds $(ECO_DIR)/moved_nets.rpt
 
 # PICTURE
 $(ECO_LAYOUT_DIR)/final.png: $(ECO_LAYOUT_DIR)/final.def flow/picture.tcl
@@ -209,3 +215,10 @@ eco-signoff: eco-signoff-run
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "eco-signoff: sign-off and ECO checks ran, none failed; verdict: $$(grep '^SIGNOFF ' $(ECO_SIGNOFF_LOG))"
+
+# TEST OF THE PATCHED SOURCES
+# The lock, the design description and the bench of the ECO's configuration, on the patched copy alone
+.PHONY: eco-test
+eco-test: $(ECO_SRC)/design.json $(MACRO_LIBS)
+	python3 -m unittest discover -s $(ECO_SRC)/model -p 'test_*.py'
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff_eco_test

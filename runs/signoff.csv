@@ -15,3 +15,19 @@ gme,setup_slack_ns,0.020953
 gme,synth_cells,75281
 gme,timed_endpoints,100906
 gme,wire_length_um,570466
+gme-eco,bench_backpressure_block_cycles,65.7
+gme-eco,bench_block_cycles,65.7
+gme-eco,bench_one_model_block_cycles,67.5
+gme-eco,cell_area_um2,14948.3
+gme-eco,core_area_um2,48659.9
+gme-eco,die_area_um2,49617.6
+gme-eco,excepted_endpoints,4
+gme-eco,exceptions,4
+gme-eco,hold_slack_ns,0.008469
+gme-eco,max_delays_ns,0.833
+gme-eco,period_ns,0.833
+gme-eco,power_mw,32.9598
+gme-eco,setup_slack_ns,0.007513
+gme-eco,synth_cells,75193
+gme-eco,timed_endpoints,100954
+gme-eco,wire_length_um,571380

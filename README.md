@@ -1,12 +1,14 @@
 # Brezno-GME
 
 Brezno-GME is the AV1 global motion estimator of one encoder core: a flat hard
-macro on ASAP7 with six SRAMs, in the 1.2 GHz grade (833 ps) of release 1.2. The
-1.125 GHz grade (889 ps) is release 1.1, commit e7218bc. It finds corners on
-decimated luma, matches them against the previous frame, fits an affine model
-and scores candidate models by warping 8x8 blocks with the AV1 shear filter,
-bit-exact to the specification. Work enters on a 256-bit AXI4-Stream on the west
-edge and results leave on a 64-bit AXI4-Stream on the south edge.
+macro on ASAP7 with six SRAMs, in the 1.2 GHz grade (833 ps). Release 1.3 adds a
+configuration field, the fitter's minimum inlier count, as a functional ECO on
+the routed layout of release 1.2. The 1.125 GHz grade (889 ps) is release 1.1,
+commit e7218bc. The block finds corners on decimated luma, matches them against
+the previous frame, fits an affine model and scores candidate models by warping
+8x8 blocks with the AV1 shear filter, bit-exact to the specification. Work
+enters on a 256-bit AXI4-Stream on the west edge and results leave on a 64-bit
+AXI4-Stream on the south edge.
 
 ![Floorplan of the routed layout](doc/layout.png)
 
@@ -15,47 +17,56 @@ the six SRAMs by instance name, the standard cells coloured by unit and the port
 In the flat netlist only registers, clock gates and tie cells keep the name of their unit, so the
 logic between them is drawn grey, together with the tree, repair and tap cells.
 
-## Status: release 1.2
+## Status: release 1.3
 
-Release 1.2 is commit 0aabb31. Release 1.1 (commit e7218bc) stays the 1.125 GHz grade and release
-1.0 (commit 1ffa43d) stays buildable, each from its commit. Release 1.2 is the same block with its
-functional clock at 833 ps (1.2 GHz), the project's own target below the specification's limit of
-889 ps: the RTL (frozen at commit 18bd691), the function, the bench and every other target are
-those of 1.1. Synthesis and layout at 833 ps closed it with the flow's repair alone, without SLVT,
-an RTL change or an ECO, on the outline of 1.1 (plan, Timing budget; run 014_grade_833). One `make
-signoff` from a clean checkout of the release commit (run 015_release) rebuilt everything from the
-RTL to the merged GDS and the hand-off views and gave **SIGNOFF PASS**: 30 checks pass in both
-modes (func, shift) at SS, TT and FF, and 4 have nothing to judge (frozen, antenna, levels, faults).
-`signoff run signoff/gme.toml --release` on the same tree gave SIGNOFF PASS as well (30 passed, the same four not
-applicable, 31.4 minutes), with the release bars and the record compared. The project's own checks
-passed in the same run: floorplan and scan targets, SLVT share, equivalence of the final netlist
-against the RTL, the scan shift through all 16 chains, the four-state reset check, port clock skew,
-the sequencer properties, the abstract's read-back, the models against the block and the hand-off
-constraints against sign-off. `signoff/pending` is empty. Every figure of release 1.2 below comes
-from run 015_release unless another run is named, those of release 1.1 from run 013_release.
+Release 1.3 is release 1.2 with one functional change: the CONFIG field `min_inliers` sets the fewest
+inliers with which the fitter accepts its best hypothesis (0 to 3 keep release 1.2's three). It was
+made as an ECO on release 1.2's routed database, as the requirements ask of a change after layout
+(plan, Functional ECO of release 1.3; run 016_eco). The frozen design, release 1.2 (commit 0aabb31),
+stays as it was: its RTL (frozen at commit 18bd691), model, bench, cases, constraints, flow and
+`signoff/gme.toml` are unchanged, and `make signoff` still rebuilds it, routed DEF MD5 35467e01453c.
+The change lives in `eco/` as a patch that `make eco-src` applies to a copy; `make eco` brings it into
+the routed database (134 cells in, 21 out, 19 resized, none moved, 345 nets rerouted) and
+`signoff/gme_eco.toml` signs it off with the same limits, a `[frozen]` table and its own goals.
 
-| Target | Specification | Release 1.2, 833 ps | Release 1.1, 889 ps | Check |
+Two configurations, two sign-offs. `signoff/gme.toml` (release 1.2) gave **SIGNOFF PASS** in run
+015_release. `signoff/gme_eco.toml` (release 1.3) passes every check but one: its rtl check reports 28
+detector registers as different, after pairing the registers through a second read of the RTL that
+names the detector's arrays otherwise. That is listed in `signoff/pending` as a fault of the sign-off
+command ('tool:'), with sign-off's own equiv (ECO netlist against its resynthesized netlist) and
+`make eco-eqcheck` (ECO netlist against the patched RTL, a full proof) standing in, so the ECO's
+verdict is SIGNOFF OPEN and release 1.3 is **not signed off**. Every figure of release 1.3 below comes
+from run 016_eco, those of release 1.2 from run 015_release.
+
+| Target | Specification | Release 1.3, ECO of 1.2 | Release 1.2, 833 ps | Check |
 |---|---|---|---|---|
-| Setup at SS, 27 ps uncertainty, 5% OCV | slack >= 0 at the grade's period (889 ps at most) | +21.0 ps func, +778.0 ps shift | +30.7 ps, +838.7 ps | sign-off slack |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +20.5 ps SS, +15.4 ps TT, +8.5 ps FF, both modes | +26.7, +15.6, +8.4 ps | sign-off slack |
-| Port budgets, drivers and loads | as locked, in ps | met, not scaled with the period | met | sign-off sdc, constrained |
-| Port registers near the mean clock arrival | 30 ps | 16.5 ps | 16.6 ps | sign-off clocks, `make port-skew` |
+| Setup at SS, 27 ps uncertainty, 5% OCV | slack >= 0 at the grade's period (889 ps at most) | +7.5 ps func, +778.0 ps shift | +21.0 ps, +778.0 ps | sign-off slack |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +21.9 ps SS, +15.4 ps TT, +8.5 ps FF, both modes | +20.5, +15.4, +8.5 ps | sign-off slack |
+| Port budgets, drivers and loads | as locked, in ps | met | met, not scaled with the period | sign-off sdc, constrained |
+| Port registers near the mean clock arrival | 30 ps | 16.5 ps | 16.5 ps | sign-off clocks, `make port-skew` |
 | Die area | at most 52,213 um2 | 49,618 um2, 222.75 x 222.75 um box, L-shaped | the same | sign-off goals |
-| Utilization of the area left by macros, halos and notch | 53% (52.5 to 53.5%) | 52.8% | 52.7% | `make check-floorplan-final` |
+| Utilization of the area left by macros, halos and notch | 53% (52.5 to 53.5%) | 52.8% | 52.8% | `make check-floorplan-final` |
 | SLVT share | at most 25% | 0% | 0% | `make vt-share` |
-| Power at TT on the workload | stated at both periods | 32.96 mW at 833 ps, 31.80 mW at 889 ps (run 014_grade_833); leakage 0.092 mW | 31.45 mW at 889 ps, leakage 0.088 mW | sign-off power, `make power-889` |
-| Static IR drop per rail at TT | at most 3% | 1.37%, 9.6 mV | 1.26%, 8.8 mV | sign-off ir |
+| Power at TT on the workload | stated at both periods | 32.96 mW at 833 ps; leakage 0.092 mW | 32.96 mW at 833 ps, 31.80 mW at 889 ps (run 014_grade_833) | sign-off power |
+| Static IR drop per rail at TT | at most 3% | 1.37%, 9.6 mV | 1.37%, 9.6 mV | sign-off ir |
 | Throughput, ready high | at most 70 cycles a block | 65.7 | 65.7 | bench `workload` |
 | Throughput, ready low on 10% | at most 72 | 65.7 | 65.7 | bench `backpressure` |
-| Frame rate at 2160p, two models | 60 frames a second | 70.3 | 65.9 | plan, Frame rate |
-| Cells | about 54,000 in the plan, 108,000 in the limits, at most 162,000 | 75,281 synthesized, 24,140 registers, 81,364 placed | 74,959, 24,140, 81,696 | sign-off size, placement |
+| Cells | about 54,000 in the plan, 108,000 in the limits, at most 162,000 | 75,193 synthesized, 24,152 registers, 81,477 placed | 75,281, 24,140, 81,364 | sign-off size, placement |
+| ECO against release 1.2's layout | ports, pins, outline, placement, clock tree and M8, M9 unchanged | 0 start cells moved; 134 added, 21 removed, 19 resized, 345 nets rerouted, each within its goal | - | sign-off frozen, goals |
 | DRC, LVS, routing | clean | 0 router violations, drc and lvs pass | the same | sign-off |
-| RTL against final netlist | every register equal | 7 of 7 items, no `[[retimed]]` entry | the same | sign-off rtl |
-| Hand-off constraints against sign-off | within 1 ps | 8 of 8 figures within 0.87 ps | within 0.14 ps | `make views` |
-| Coverage | 90% lines and branches | 100% and 100% (4 written exclusions) | the same | sign-off coverage |
+| RTL against final netlist | every register equal | sign-off's rtl fails on 28 detector registers (open, 'tool:'); `make eco-eqcheck` proves equality | 7 of 7 items | sign-off rtl, `make eco-eqcheck` |
+| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | the same | sign-off mutants |
 
 What is open, or rests on estimates or arguments:
+- Release 1.3's rtl check (open, 'tool:' in `signoff/pending`). The ECO's worst setup path is release
+  1.2's own `u_fitter.state[3]` to `u_fitter.u_solver.uop[1]`, whose state decode now also feeds the
+  new logic: +7.5 ps against +21.0 ps in release 1.2. All 12 new registers sit in scan chain 7, now
+  1,521 flops against 1,508 or 1,509 in the other chains.
+- The ECO's pairs of equal nets and its repair points rest on SAT proofs within a conflict budget (an
+  undecided proof drops the pair), checked as a whole by sign-off's equiv and by `make eco-eqcheck`.
+  The field's own lines drew no mutant; scratch variants of the patched RTL (an off-by-one compare,
+  each bit stuck, no clamp) were each seen to fail the `min_inliers` run once (`eco/README.rst`).
 - The SRAMs have only a typical timing view (derated by 10% at every corner) and placeholder power,
   replaced by the specified figures (14.55 mW of the 32.96 mW). SRAM paths, power, IR drop and the
   timing models carry that estimate.
@@ -66,7 +77,9 @@ What is open, or rests on estimates or arguments:
   the stall) rests on a written argument (run 010_backpressure). Mutants 19 (`u_lb.read_qq` stuck at
   1) and 28 (the detector's slot 5 lookup) rest on an argument (run 009_mutant_survivors).
 - The RTL changes of 1.1 rest on reasoning and on a per-cycle comparison of every output with 1.0 on
-  every bench run (run 012_recovery), not on a formal proof. Release 1.2 changes no RTL.
+  every bench run (run 012_recovery), not on a formal proof. Release 1.2 changes no RTL. Release
+  1.3's RTL matches release 1.2's cycle for cycle on every output of the ten existing bench runs with
+  `min_inliers` at 0 to 3 (`make eco-compare`), in the simulator's four-state mode, not in Verilator.
 - The stall sweep reaches 11 of the warp sequencer's 20 states, not every cycle of a block's
   schedule, because a stall can only begin when a result enters the evaluator's buffer.
 - The frame rate counts the largest fitter start-up that the bench measured (47,041 cycles); the
@@ -90,16 +103,18 @@ What is open, or rests on estimates or arguments:
 | `constraints/` | SDC by clock and interface, for the flow and for each mode |
 | `flow/` | layout stages in OpenROAD commands: floorplan, scan swap, grid, placement and stitching, clock tree, routing, finishing; the hand-off views, the released parasitics, the abstract's read-back, the model check and the hand-off check; the README picture |
 | `scripts/` | the project's own checks: floorplan and scan targets, SLVT share, port clock skew, scan chains, the abstract against the DEF, the models against the block, the hand-off constraints against sign-off; SRAM view copies, the blockages of the hand-off LEF, cells by unit, registers by kind, cells that layout adds, the register list for the rtl check |
-| `signoff/` | the sign-off configuration, the locked limits and the list of open items |
+| `signoff/` | the sign-off configurations of release 1.2 (`gme.toml`) and of its ECO, release 1.3 (`gme_eco.toml`), the locked limits and the list of open items |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `views/` | the released LEF, timing models at SS and FF and constraints of both modes, generated by `make release-views` and copied by `make commit-views` |
+| `views/` | the released LEF, timing models at SS and FF and constraints of both modes, generated by `make release-views` and copied by `make commit-views`; release 1.3's in `views/eco/` (`make eco-commit-views`) |
+| `eco/` | release 1.3's change as a patch on the sources, the registers that it changes, its notes and the cycle comparison with release 1.2 |
 | `tools/` | everything tied to the tools (see `tools/README.rst`) |
 
 ## Building and testing
 
 The project needs the machine's `signoff` command, which is its sign-off, and the
 tools listed in `tools/README.rst` (synthesis, layout, simulation and
-equivalence), OpenROAD, KLayout and SymbiYosys, all installed on the build machine.
+equivalence), OpenROAD, KLayout and SymbiYosys, all installed on the build machine,
+and the Python package python-sat for the ECO's proofs (`pip install python-sat`).
 
 | Command | What it does |
 |---|---|
@@ -118,9 +133,12 @@ equivalence), OpenROAD, KLayout and SymbiYosys, all installed on the build machi
 | `make power-889` | sign-off's power check alone with the functional clock and the workload at 889 ps, in `build/signoff_power_889` |
 | `make views` | the hand-off views in `build/views`, from the finished layout, with the abstract's read-back, the model check and the hand-off constraints against sign-off |
 | `make release-views`, `make commit-views` | the released LEF, models and constraints in `build/release`, and their copy into `views/` |
-| `make signoff` | every result from a clean checkout to GDS and the released views, then the whole sign-off, the own scripts, the equivalence check and the views (36 minutes on 8 threads in run 015_release); `SIGNOFF_FLAGS=--record` records its figures |
+| `make eco` | release 1.3: the patch applied to a copy (`eco-src`), its synthesis (`eco-synth`), the cones and repair points, and the ECO's steps on release 1.2's routed database (`eco-patch`, `eco-route`, `eco-repair`, `eco-finish`) to `build/eco/layout/final.gds` |
+| `make eco-signoff` | the sign-off of `signoff/gme_eco.toml` and the ECO's own checks (floorplan and scan chains before routing and at the end, scan shift, SLVT, equivalence, reset X, port skew, sequencer properties, cycle comparison, views); `ECO_SIGNOFF_FLAGS=--record` records its figures |
+| `make eco-test`, `make eco-compare` | the ECO's model tests and sign-off of its sources and bench; the cycle comparison of its RTL with release 1.2's |
+| `make signoff` | every result from a clean checkout to GDS and the released views, then the whole sign-off, the own scripts, the equivalence check and the views, then `make eco-signoff` (36 minutes on 8 threads for release 1.2 alone in run 015_release); `SIGNOFF_FLAGS=--record` records release 1.2's figures |
 
 CI (`.ci/run`) runs the model's self-checks, `make test`, the flow through placement, the floorplan
-check, the early sign-off, the equivalence check, the four-state reset simulation and the sequencer
-properties. On commit 0c45a28 it passed all nine steps in 7.7 minutes from a clean clone with an
-empty HOME.
+check, the early sign-off, the equivalence check, the four-state reset simulation, the sequencer
+properties, and for release 1.3 `make eco-test` and `make eco-compare`. On commit 0c45a28, before the
+ECO's two steps, it passed all nine steps in 7.7 minutes from a clean clone with an empty HOME.
