@@ -368,7 +368,11 @@ The views of release 1.3 are committed in ``views/eco`` under the names of
 are written from the ECO's layout. The constraints name
 ``u_corr.wdata_q[6]`` as the reference register of the port budgets, the one
 nearest the mean clock arrival of the ECO's layout at both corners (Reference
-register of the port budgets).
+register of the port budgets). Against sign-off, these constraints read hold at
+SS 1.95 ps low in both modes (19.96 against 21.91 ps on ``s_axis_tdata[0]``),
+over the hand-off check's 1 ps bar; setup and hold at FF agree within 0.41 ps.
+The error lies on the safe side, and a top that times the block with them sees
+its input hold 2 ps tighter than it is.
 The 12 new registers sit in scan chain 7, which now holds 1,521 flops against
 1,508 or 1,509 in the others, so a shift of every chain takes 1,521 cycles.
 

@@ -98,3 +98,15 @@ equal to the patched RTL (``make eco-eqcheck``), and the other ECO checks passed
 routing and at the end, scan shift of all 16 chains before routing and at the end, SLVT share (0%),
 four-state reset simulation, port skew, the sequencer properties and the cycle comparison with release
 1.2's RTL.
+
+The ECO's hand-off check (``make eco-views``) then failed on hold at SS in both modes::
+
+    func   SS      hold   19.96     21.91     -1.95       u_frontend.u_skid.spare_data[0]$_DFFE_PP_/D  FAIL: over 1.0 ps
+    shift  SS      hold   19.96     21.91     -1.95       u_frontend.u_skid.spare_data[0]$_DFFE_PP_/D  FAIL: over 1.0 ps
+
+The constraints name ``u_corr.wdata_q[6]`` as the reference register for both corners; at SS its early
+arrival lies about 2 ps after the mean that sign-off uses. The frozen flow picks the register, so the
+ECO keeps that pick; the item stands open in ``signoff/pending``. The check had first stopped because
+it looked for the DEF by path in sign-off's inputs, where the ECO's views read a copy of it; it now
+compares the content, and was seen to fail on a copy with one byte changed.
+

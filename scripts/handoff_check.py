@@ -45,10 +45,13 @@ def read_signoff(path, layout_def):
         raise CheckError("%s has no figures or no inputs" % path)
     with open(layout_def, "rb") as handle:
         digest = hashlib.sha256(handle.read()).hexdigest()
-    if layout_def not in inputs:
-        raise CheckError("%s lists no %s among its inputs" % (path, layout_def))
-    if inputs[layout_def] != digest:
-        raise CheckError("%s holds the figures of another layout: %s has changed since" % (path, layout_def))
+    # The sign-off may have read the same DEF under another path (the ECO's views read a copy of it), so
+    # the content decides.
+    if layout_def in inputs:
+        if inputs[layout_def] != digest:
+            raise CheckError("%s holds the figures of another layout: %s has changed since" % (path, layout_def))
+    elif not any(name.endswith(".def") and value == digest for name, value in inputs.items()):
+        raise CheckError("%s lists no DEF with the content of %s among its inputs" % (path, layout_def))
     return figures, report.get("verdict", "none")
 
 

@@ -54,12 +54,17 @@ from run 016_eco, those of release 1.2 from run 015_release.
 | Cells | about 54,000 in the plan, 108,000 in the limits, at most 162,000 | 75,193 synthesized, 24,152 registers, 81,477 placed | 75,281, 24,140, 81,364 | sign-off size, placement |
 | ECO against release 1.2's layout | ports, pins, outline, placement, clock tree and M8, M9 unchanged | 0 start cells moved; 134 added, 21 removed, 19 resized, 345 nets rerouted, each within its goal | - | sign-off frozen, goals |
 | DRC, LVS, routing | clean | 0 router violations, drc and lvs pass | the same | sign-off |
+| Hand-off constraints against sign-off | within 1 ps | 6 of 8 figures within 0.41 ps; hold at SS 1.95 ps low in both modes (open) | 8 of 8 within 0.87 ps | `make views`, `make eco-views` |
 | RTL against final netlist | every register equal | sign-off's rtl fails on 28 detector registers (open, 'tool:'); `make eco-eqcheck` proves equality | 7 of 7 items | sign-off rtl, `make eco-eqcheck` |
 | Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | the same | sign-off mutants |
 
 What is open, or rests on estimates or arguments:
-- Release 1.3's rtl check (open, 'tool:' in `signoff/pending`). The ECO's worst setup path is release
+- Release 1.3's rtl check (open, 'tool:' in `signoff/pending`). Release 1.3's hand-off constraints
+  read hold at SS 1.95 ps below sign-off's (19.96 against 21.91 ps), over the hand-off check's 1 ps
+  bar (open in `signoff/pending`), because they name one reference register for both corners; the
+  error is on the safe side. `make eco-signoff`, and with it `make signoff`, therefore ends in FAIL on
+  `eco-views`. The ECO's worst setup path is release
   1.2's own `u_fitter.state[3]` to `u_fitter.u_solver.uop[1]`, whose state decode now also feeds the
   new logic: +7.5 ps against +21.0 ps in release 1.2. All 12 new registers sit in scan chain 7, now
   1,521 flops against 1,508 or 1,509 in the other chains.
