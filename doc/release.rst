@@ -4,7 +4,7 @@ Brezno-GME releases
 Release 1.3
 -----------
 
-Release 1.3 of the Brezno-GME hard macro adds the CONFIG field ``min_inliers``
+Release 1.3 of the Brezno-GME hard macro is commit 085b027. It adds the CONFIG field ``min_inliers``
 (bits 127:122): the fitter accepts its best hypothesis only with at least
 max(3, ``min_inliers``) inliers, and MODEL status 2 reports the best count when
 it falls short. Values 0 to 3 keep release 1.2's behaviour, and a host must now
@@ -21,7 +21,12 @@ rtl check, which reports 28 detector registers as different after pairing
 registers through a second read of the RTL that names the detector's arrays
 otherwise. That item stands open as a fault of the sign-off command, with the
 ECO's equiv check and ``make eco-eqcheck`` standing in, so release 1.3 is not
-signed off.
+signed off. Its hand-off constraints read hold at SS 1.95 ps below sign-off's,
+over the hand-off check's 1 ps bar, which also stands open. One ``make signoff``
+from a clean checkout of the release commit (run 017_release) gave SIGNOFF PASS
+for release 1.2 and SIGNOFF OPEN for release 1.3, with the same netlist and DEF
+as run 016_eco; ``signoff run signoff/gme_eco.toml --release`` on the same tree
+gave SIGNOFF FAIL on the rtl check alone, since a release leaves nothing open.
 
 ======================================  ==========================  ==========================
 Figure                                  Release 1.3 (run 016)       Release 1.2 (run 015)
