@@ -192,6 +192,26 @@ eco-commit-views: eco-release-views
 	@mkdir -p views/eco
 	cp $(addprefix $(ECO_RELEASE_DIR)/,gme.lef gme_ss.lib gme_ff.lib gme_func.sdc gme_shift.sdc) views/eco/
 
+# ECO PICTURE
+# doc/eco_layout.png is generated and committed: the ECO's routed layout with the cells that it added,
+# removed, resized or moved against release 1.2 marked, and the wires of the nets it rerouted. As for the
+# README picture, the inputs are summed into a stamp, so DEFs of the same content leave the picture as it is.
+ECO_PICTURE_INPUTS = $(LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.def $(SC_LEFS) $(MACRO_LEFS) \
+  flow/eco_picture.py flow/floorplan_picture.py
+
+$(ECO_LAYOUT_DIR)/eco_layout_png.stamp: $(ECO_PICTURE_INPUTS) layout-force
+	@mkdir -p $(@D)
+	@{ md5sum $(ECO_PICTURE_INPUTS); echo 'PICTURE_WIDTH=$(PICTURE_WIDTH)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+doc/eco_layout.png: $(ECO_LAYOUT_DIR)/eco_layout_png.stamp
+	@echo "eco: layout picture -> $@"
+	@rm -f $@
+	@$(PICTURE_PYTHON) flow/eco_picture.py --start $(LAYOUT_DIR)/final.def --def $(ECO_LAYOUT_DIR)/final.def \
+	  --start-label 'release 1.2' --lef $(SC_LEFS) $(MACRO_LEFS) --width $(PICTURE_WIDTH) --out $@ \
+	  > $(ECO_LAYOUT_DIR)/eco_layout_png.log 2>&1 && test -s $@ \
+	  || { tail -20 $(ECO_LAYOUT_DIR)/eco_layout_png.log; rm -f $@; exit 1; }
+
 # SIGN-OFF OF THE ECO
 # As make signoff does for the frozen design: the sign-off of the ECO's configuration, then every own check
 # on the ECO, whatever the verdict.
