@@ -182,11 +182,44 @@ $(ECO_FINAL_DIR)/final.def: $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.
 	cp $< $@
 
 .PHONY: eco-release-views eco-views eco-commit-views
-eco-release-views: $(ECO_FINAL_DIR)/final.def
+eco-release-views: eco-reference
 	$(ECO_VIEW_MAKE) release-views
 
-eco-views: $(ECO_FINAL_DIR)/final.def
+eco-views: eco-reference
 	$(ECO_VIEW_MAKE) views
+
+# PORT BUDGET REFERENCE
+# The constraints are written in a session with both corners loaded, which picks one register near the
+# mean arrival of both. Sign-off picks its own at each corner, and of registers with the same mean
+# latency some arrive up to 2.6 ps earlier than others on the early edge, so the hand-off constraints
+# missed sign-off's hold at SS by 1.95 ps. Before the views are timed, the written constraints are given
+# the register whose early and late latency at SS and at FF lie nearest those of sign-off's picks, from
+# one session for each corner.
+ECO_REFERENCE_DIR       = $(ECO_VIEWS_DIR)/reference
+ECO_REFERENCE_TARGETS   = eco/signoff_references.txt
+ECO_REFERENCE_SDCS      = $(ECO_VIEWS_DIR)/gme_func.sdc $(ECO_VIEWS_DIR)/gme_shift.sdc
+ECO_REFERENCE_LATENCIES = $(ECO_REFERENCE_DIR)/latency_ss.txt $(ECO_REFERENCE_DIR)/latency_ff.txt
+
+.PHONY: eco-reference
+eco-reference: $(ECO_FINAL_DIR)/final.def
+	$(ECO_VIEW_MAKE) $(ECO_VIEWS_DIR)/gme.spef $(ECO_REFERENCE_SDCS)
+	$(MAKE) --no-print-directory $(ECO_REFERENCE_DIR)/reference.rpt
+
+$(ECO_REFERENCE_DIR)/latency_%.txt: $(ECO_FINAL_DIR)/6_finish.odb $(ECO_VIEWS_DIR)/gme.spef flow/eco_reference.tcl \
+  $(LAYOUT_SDC_ALL) $(PNR_PLAIN_TIMING)
+	@mkdir -p $(@D)
+	@echo "eco-reference: register latencies at $* -> $@"
+	@rm -f $@
+	@REFERENCE_TIMER_SETTINGS=$(PNR_PLAIN_TIMING) REFERENCE_LIB_FILES='$(VIEW_LIBS_$*)' REFERENCE_CORNER=$* \
+	  REFERENCE_DB=$(ECO_FINAL_DIR)/6_finish.odb REFERENCE_SPEF=$(ECO_VIEWS_DIR)/gme.spef \
+	  REFERENCE_SDC=constraints/gme_func.sdc REFERENCE_REPORT=$@ \
+	  $(PNR) -log $(@:.txt=.log) flow/eco_reference.tcl > /dev/null && test -s $@ \
+	  || { tail -20 $(@:.txt=.log); rm -f $@; exit 1; }
+
+$(ECO_REFERENCE_DIR)/reference.rpt: $(ECO_REFERENCE_LATENCIES) $(ECO_REFERENCE_TARGETS) scripts/eco_reference.py \
+  $(ECO_REFERENCE_SDCS)
+	python3 scripts/eco_reference.py $(ECO_REFERENCE_LATENCIES) --targets $(ECO_REFERENCE_TARGETS) \
+	  --sdc $(ECO_REFERENCE_SDCS) --tolerance $(HANDOFF_TOLERANCE) --report $@
 
 eco-commit-views: eco-release-views
 	@mkdir -p views/eco
