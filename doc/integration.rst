@@ -365,14 +365,17 @@ in the patched copy that ``make eco-src`` writes).
 
 The views of release 1.3 are committed in ``views/eco`` under the names of
 ``views``. The abstract equals release 1.2's. The timing models and constraints
-are written from the ECO's layout. The constraints name
-``u_corr.wdata_q[6]`` as the reference register of the port budgets, the one
-nearest the mean clock arrival of the ECO's layout at both corners (Reference
-register of the port budgets). Against sign-off, these constraints read hold at
-SS 1.95 ps low in both modes (19.96 against 21.91 ps on ``s_axis_tdata[0]``),
-over the hand-off check's 1 ps bar; setup and hold at FF agree within 0.41 ps.
-The error lies on the safe side, and a top that times the block with them sees
-its input hold 2 ps tighter than it is.
+are written from the ECO's layout. Their reference register of the port budgets
+is ``u_detector.u_mean.product_carry[19]``, picked otherwise than release 1.2's
+(Reference register of the port budgets): the ECO's layout is timed with one
+corner loaded at a time, and the register named is the one whose early and late
+arrival at SS and at FF come nearest those of the registers that sign-off picks
+at each corner (``u_detector.u_fast.dark[13]`` at SS,
+``u_warp.u_seq.row_x_low[7]`` at FF), within 0.66 ps in all four. Against
+sign-off, the constraints read every worst slack within 0.62 ps in both modes
+(hold at SS -0.07 ps, setup at FF +0.62 ps). The register that the two-corner
+session had picked, ``u_corr.wdata_q[6]``, lay at the mean of both corners but
+arrived 1.94 ps early on the early edge at SS, and read hold at SS 1.95 ps low.
 The 12 new registers sit in scan chain 7, which now holds 1,521 flops against
 1,508 or 1,509 in the others, so a shift of every chain takes 1,521 cycles.
 

@@ -802,4 +802,83 @@ estimate (134 cells in against 268, 21 out against 42, 19 resized against 80,
 of the 190 start nets with other wires, the edits and the repair touched 166 and
 the router moved 24 of its own accord, none of them a clock net
 (``build/eco/moved_nets.rpt``). The rtl check stands open as a fault of the
-sign-off command (``signoff/pending``).
+sign-off command (``signoff/pending``; The rtl check on the ECO, below).
+
+Where the change went
+~~~~~~~~~~~~~~~~~~~~~
+
+.. image:: eco_layout.png
+   :alt: The ECO's routed layout with its added, removed and resized cells marked
+
+``make doc/eco_layout.png`` draws the ECO's routed layout from its DEF and marks
+each cell that differs from release 1.2's DEF (``flow/eco_picture.py``). The 12
+new registers sit beside the configuration banks, the 122 other new cells and the
+21 removed ones in the fitter's control below them, and the 19 resized cells
+(RVT to LVT) on the paths that repair mended. The panel at the right enlarges the
+changed area 2.5 times. The picture counts 324 nets whose wires differ between the
+two DEFs, its own count, while sign-off's frozen check reports 345 nets rerouted.
+
+Hand-off constraints of the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints count the port budgets from the register nearest the mean clock
+arrival. Sign-off reads them with one corner loaded at a time, so it picks one
+register at SS and another at FF. The hand-off constraints are written in a
+session with both corners loaded, and name the register whose mean latency lies
+nearest the mean at both. A register is timed on its early edge for hold and on
+its late edge for setup, and registers of the same mean latency differ in their
+early and late latency: among the 171 registers within 0.05 ps of the SS mean,
+the spread between the two runs from 41.9 to 47.2 ps. The register that the ECO's
+session picked, ``u_corr.wdata_q[6]``, arrives 1.94 ps earlier on the early edge
+at SS than sign-off's SS register, ``u_detector.u_fast.dark[13]``, so the
+hand-off check read input hold at SS 1.95 ps low. In release 1.2 the same error
+was 0.87 ps.
+
+The pick moved because the ECO shifted the means and the latencies by
+hundredths of a picosecond, which reorders registers that lie within 0.02 ps of
+the mean. The 12 new registers, clocked 10 to 13 ps after the mean, raise the SS
+mean by 0.006 ps. They load their banks' clock leaves, which delays the 44 bank
+registers on those leaves by 0.5 to 3.4 ps, and the re-extracted layout moves the
+other registers by 0.006 ps at the median (SS). Together the existing registers
+move the SS mean by 0.003 ps and the FF mean by -0.006 ps. The 19 LVT twins
+and the 22 isolation buffers sit on data paths and leave the tree alone. Release 1.2's pick, ``u_warp.u_out.carry_word[55]``, moved from
+0.024 to 0.090 ps off the SS mean, and ``u_corr.wdata_q[6]`` came to 0.018 ps.
+
+``make eco-reference`` fixes this for the ECO's views. It times the ECO's layout
+with one corner's Liberty at a time, writes every register's early and late
+latency, and names in the ECO's constraints the register whose four latencies
+lie nearest those of sign-off's picks at SS and at FF
+(``eco/signoff_references.txt``, from the effective constraints of sign-off's
+functional timing of this layout). ``u_detector.u_mean.product_carry[19]`` lies
+within 0.66 ps of them in all four. Release 1.2's views are written as before.
+
+============  ============  ============  ===========  ===========
+Figure        Sign-off      Hand-off 1.3  Error 1.3    Error now
+============  ============  ============  ===========  ===========
+Hold SS       +21.91 ps     +19.96 ps     -1.95 ps     -0.07 ps
+Setup FF      +171.97 ps    +171.55 ps    -0.41 ps     +0.62 ps
+Setup SS      +7.51 ps      +7.46 ps      -0.05 ps     -0.05 ps
+Hold FF       +8.47 ps      +8.48 ps      +0.01 ps     +0.01 ps
+============  ============  ============  ===========  ===========
+
+The figures are those of the functional mode; shift mode reads the same. The
+hand-off errors of release 1.3 are those of run 017_release and the present ones
+are those of run 018_release.
+
+The rtl check on the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's rtl check reads the RTL twice. Its first read pairs every register of
+release 1.2. On the ECO's netlist, a point of that read stays unproved, and the
+check reads the RTL again with more optimisation, which names the detector's
+unpacked arrays as flat vectors. The detector's registers then find no partner,
+and the 28 registers behind them are reported different. Run 018_release varied
+one input at a time. Release 1.2's netlist passes against the unpatched sources
+wherever the copy lies. A layout synthesized from the patched sources by the flow
+passes against them, with the same names and declarations. The ECO's netlist
+falls back as built, without the isolation buffers, with the changed registers'
+whole cones, and with four times the check's time budget. The trigger is
+therefore the netlist that the ECO builds, which sign-off's equiv proves equal to
+the resynthesized netlist and ``make eco-eqcheck`` proves equal to the patched
+RTL. The check does not report which point its first read failed, so the item
+stays open as the sign-off command's.

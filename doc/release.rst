@@ -1,6 +1,25 @@
 Brezno-GME releases
 ===================
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 of the Brezno-GME hard macro is the commit that run 018_release names. It ships release 1.3's netlist,
+layout, abstract and timing models unchanged (DEF MD5 238b91736e18) and new hand-off constraints for
+both modes in ``views/eco``. Their port budgets count from
+``u_detector.u_mean.product_carry[19]`` instead of ``u_corr.wdata_q[6]``, the register whose early and
+late clock arrival at SS and at FF come nearest those of the registers that sign-off picks at each
+corner, so the constraints now agree with sign-off within 0.62 ps in every worst slack (release 1.3:
+hold at SS 1.95 ps low). A top that read release 1.3's constraints saw its input hold at SS 2 ps
+tighter than sign-off's; with these it sees sign-off's figure.
+
+The rtl check of the ECO's configuration stays open as a fault of the sign-off command, now with the
+runs that trace its fallback to the ECO's netlist (plan, The rtl check on the ECO; run 018_release),
+so release 1.3.1 is not signed off: its verdict is SIGNOFF OPEN, and ``signoff run
+signoff/gme_eco.toml --release`` fails on that item alone. Release 1.2 signs off with SIGNOFF PASS.
+One ``make signoff`` from a clean checkout of the release commit (run 018_release) ended with no
+failure. The layout picture ``doc/eco_layout.png`` shows where the ECO went.
+
 Release 1.3
 -----------
 

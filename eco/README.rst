@@ -5,15 +5,18 @@ Release 1.3 makes the fitter's fixed minimum of three inliers a configuration fi
 ECO on the routed database of release 1.2. The frozen design's sources stay as they are. This folder
 holds the change and its notes:
 
-=========================  ==========================================================================
-File                       Contents
-=========================  ==========================================================================
-``min_inliers.patch``      the change to the RTL, the model, the case generator and its cases, the
-                           bench copy, ``design.json`` and ``doc/interface.rst``
-``changed_registers.txt``  the registers whose next state the patch changes, and its new registers
-``trace/``                 the output trace and the comparison of release 1.2's RTL with the patched
-                           RTL (``make eco-compare``)
-=========================  ==========================================================================
+==========================  ==========================================================================
+File                        Contents
+==========================  ==========================================================================
+``min_inliers.patch``       the change to the RTL, the model, the case generator and its cases, the
+                            bench copy, ``design.json`` and ``doc/interface.rst``
+``changed_registers.txt``   the registers whose next state the patch changes, and its new registers
+``trace/``                  the output trace and the comparison of release 1.2's RTL with the patched
+                            RTL (``make eco-compare``)
+``signoff_references.txt``  the registers from which sign-off counts the port budgets at SS and at FF
+                            on the ECO's layout, which ``make eco-reference`` matches in the hand-off
+                            constraints
+==========================  ==========================================================================
 
 The field
 ---------
