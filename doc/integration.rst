@@ -327,7 +327,8 @@ layout may pick another one. Release 1.0's constraints named
 recovery left both it and ``u_detector.in_tag[1]`` in place. Release 1.2's
 constraints name ``u_warp.u_out.carry_word[55]``, a register of the warp
 evaluator's output unit, since the layout redone at 833 ps moved the tree's
-mean. Sign-off picks the nearest register at each corner on its own.
+mean. Sign-off picks the nearest register at each corner on its own. Release
+1.3.1's constraints take their register otherwise (Release 1.3, below).
 
 Scan and reset
 --------------

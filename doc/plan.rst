@@ -841,8 +841,9 @@ mean by 0.006 ps. They load their banks' clock leaves, which delays the 44 bank
 registers on those leaves by 0.5 to 3.4 ps, and the re-extracted layout moves the
 other registers by 0.006 ps at the median (SS). Together the existing registers
 move the SS mean by 0.003 ps and the FF mean by -0.006 ps. The 19 LVT twins
-and the 22 isolation buffers sit on data paths and leave the tree alone. Release 1.2's pick, ``u_warp.u_out.carry_word[55]``, moved from
-0.024 to 0.090 ps off the SS mean, and ``u_corr.wdata_q[6]`` came to 0.018 ps.
+and the 22 isolation buffers sit on data paths and leave the tree alone. Release
+1.2's pick, ``u_warp.u_out.carry_word[55]``, moved from 0.024 to 0.090 ps off the
+SS mean, and ``u_corr.wdata_q[6]`` came to 0.018 ps.
 
 ``make eco-reference`` fixes this for the ECO's views. It times the ECO's layout
 with one corner's Liberty at a time, writes every register's early and late
@@ -861,9 +862,10 @@ Setup SS      +7.51 ps      +7.46 ps      -0.05 ps     -0.05 ps
 Hold FF       +8.47 ps      +8.48 ps      +0.01 ps     +0.01 ps
 ============  ============  ============  ===========  ===========
 
-The figures are those of the functional mode; shift mode reads the same. The
-hand-off errors of release 1.3 are those of run 017_release and the present ones
-are those of run 018_release.
+The figures are those of the functional mode. Shift mode reads the same hold
+at SS, and its worst setup paths start at the reset input, which has no budget.
+The hand-off errors of release 1.3 are those of run 017_release and the present
+ones those of run 018_release.
 
 The rtl check on the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~

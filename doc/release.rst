@@ -4,7 +4,7 @@ Brezno-GME releases
 Release 1.3.1
 -------------
 
-Release 1.3.1 of the Brezno-GME hard macro is the commit that run 018_release names. It ships release 1.3's netlist,
+Release 1.3.1 of the Brezno-GME hard macro is commit f297fe8. It ships release 1.3's netlist,
 layout, abstract and timing models unchanged (DEF MD5 238b91736e18) and new hand-off constraints for
 both modes in ``views/eco``. Their port budgets count from
 ``u_detector.u_mean.product_carry[19]`` instead of ``u_corr.wdata_q[6]``, the register whose early and

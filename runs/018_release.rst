@@ -22,7 +22,7 @@ ran ``signoff run CONFIG --only rtl`` on a scratch configuration with its own ou
 Run    Netlist                                          Sources                                    Second read  Result
 =====  ===============================================  =========================================  ===========  =======================================================
 a      release 1.2's final netlist                      unpatched, copied to another folder        no           PASS, 7 of 7 items, 197 points on random cycles
-a2     release 1.2's final netlist                      unpatched, in ``build/eco/src`` with the   see below    see below
+a2     release 1.2's final netlist                      unpatched, in ``build/eco/src`` with the   no           PASS, 7 of 7 items, 197 points on random cycles
                                                         ECO's ``design.json``, in a scratch clone
 b      release 1.2's final netlist                      patched                                    yes          FAIL: 13 fitter and 28 detector registers; bank bits and
                                                                                                                 detector arrays unpaired
@@ -38,6 +38,10 @@ v1     an ECO without the 22 isolation buffers          patched                 
 v2     an ECO that brings the changed registers'        patched                                    yes          the same as d
        whole cones in (319 cells, no repair points)
 =====  ===============================================  =========================================  ===========  =======================================================
+
+The fitter's change reads a field that only the patched package declares, so c3 takes both files.
+In b and c1 to c4 the fitter's differing registers are ``inliers`` (9), ``state[2]``, ``state[3]`` and
+``status`` (2); ``state[0]`` and ``state[1]``, whose logic the ECO also redrives, keep their function.
 
 What the runs show:
 
@@ -106,3 +110,45 @@ differ from release 1.2's DEF. It counts 134 added cells (12 registers), 21 remo
 moved, sign-off's frozen figures, and 324 nets whose wires differ, its own count beside sign-off's 345
 rerouted nets. It was seen to fail with the same DEF as start and ECO, a missing DEF, missing SRAM
 LEFs, a DEF without SRAMs and an unplaced cell.
+
+Closing run
+-----------
+
+Commit f297fe8 was cloned into an empty folder, with ``build`` linked to an empty folder, and ``make
+signoff ECO_SIGNOFF_FLAGS=--record`` was run once on 2026-12-26 from 09:35 to 10:47 (71 minutes on 8
+threads). It rebuilt release 1.2 from the RTL to its GDS and views and signed it off, then built the
+ECO and its views and signed that off, with every own check of both after its sign-off.
+
+=================================  ==================================================================
+Part                               Result
+=================================  ==================================================================
+Release 1.2 (``gme.toml``)         SIGNOFF PASS, 30 passed (frozen, antenna, levels and faults not
+                                   applicable), record 18 of 18; routed DEF MD5 35467e01453c
+Release 1.2, own checks            all passed, the hand-off check at 0.87 ps as before
+ECO (``gme_eco.toml``)             SIGNOFF OPEN, 29 passed (frozen 11 of 11, goals 8 of 8, rebuilt 5
+                                   of 5), open: rtl ('tool:' row); antenna, levels, faults not
+                                   applicable; record wrote its 16 figures, equal to those committed
+ECO, own checks                    all passed: floorplan and scan chains before routing and at the end,
+                                   scan shift, SLVT, equivalence, reset X, port skew, sequencer
+                                   properties, cycle comparison, port budget reference, abstract
+                                   read-back, model check, hand-off check (8 of 8 within 0.62 ps)
+``make signoff``                   ended with no failure: "sign-off and project checks ran, none failed"
+``--release`` of ``gme_eco.toml``  SIGNOFF FAIL, 30 passed (record 18 of 18, rebuilt 5 of 5, frozen 11 of
+                                   11), failed: rtl alone, which a release run cannot leave open; 26
+                                   minutes, 10:49 to 11:16
+=================================  ==================================================================
+
+The ECO's synthesized netlist (MD5 6fbf96ee70f9) and routed DEF (MD5 238b91736e18) equal those of
+runs 016_eco and 017_release, and the ECO's views built in the run equal those committed in
+``views/eco``. Lines of the ECO's hand-off check in this run:
+
+.. code-block:: text
+
+   func   SS      hold   21.83     21.91     -0.07       u_frontend.u_skid.spare_data[0]$_DFFE_PP_/D
+   func   FF      setup  172.59    171.97    +0.62       u_output.not_full_q$_DFF_P_/D
+   handoff-check: PASS: 8 of 8 figures within 1.0 ps
+   eco-signoff: sign-off and ECO checks ran, none failed; verdict: SIGNOFF OPEN gme-eco (not signed
+   off): 29 passed; open: rtl; not applicable: antenna, levels, faults, record
+
+CI (``.ci/run``) passed 11 of 11 steps on commit f297fe8 in 9 minutes from a clean clone with an
+empty HOME, beside this run.

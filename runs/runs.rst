@@ -25,4 +25,5 @@ Run                   Date        Commit or netlist                             
 015_release           2026-12-25  0aabb31, clean clone, 75,281 cells            make signoff, GDS, views        +12.3 ps (+21.0)   0        +9.0 ps (+8.5)   2 edges       0    15,077            52.8%
 016_eco               2026-12-26  6dd79b9, ECO of 015_release, 75,193 cells     ECO to GDS, views, sign-off     +3.5 ps (+7.5)     0        +9.0 ps (+8.5)   n/a           0    15,078            52.8%
 017_release           2026-12-26  085b027, clean clone, 1.2 and its ECO         make signoff, both sign-offs     +3.5 ps (+7.5)     0        +9.0 ps (+8.5)   n/a           0    15,078            52.8%
+018_release           2026-12-26  f297fe8, clean clone, 1.2 and its ECO         make signoff, both sign-offs     +3.5 ps (+7.5)     0        +9.0 ps (+8.5)   n/a           0    15,078            52.8%
 ====================  ==========  ============================================  ==============================  =================  =======  ===============  ============  ===  ================  =============

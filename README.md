@@ -47,7 +47,7 @@ release 1.2's: the 12 new bank registers, the 122 other added cells and the 21 r
 fitter's control, and the 19 cells that repair swapped to LVT, with the rerouted wires and an enlarged
 panel of the changed area (plan, Where the change went).
 
-Release 1.3.1 is the commit that run 018_release names. One `make signoff` from a clean checkout of it (run
+Release 1.3.1 is commit f297fe8. One `make signoff` from a clean checkout of it (run
 018_release) rebuilt and signed off both configurations. `signoff/gme.toml` (release 1.2) gave
 **SIGNOFF PASS** and all its own checks passed. `signoff/gme_eco.toml` (release 1.3.1) passed every
 check but the rtl check, frozen, goals and rebuilt among them, and every own check of the ECO passed,
@@ -167,10 +167,10 @@ and the Python package python-sat for the ECO's proofs (`pip install python-sat`
 | `make eco-reference` | the ECO's register latencies at SS and at FF, one session each, and the port budget reference register written into the ECO's hand-off constraints (`build/eco/views/reference/reference.rpt`) |
 | `make doc/eco_layout.png` | the picture of the ECO's routed layout with its added, removed and resized cells marked against release 1.2 |
 | `make eco-test`, `make eco-compare` | the ECO's model tests and sign-off of its sources and bench; the cycle comparison of its RTL with release 1.2's |
-| `make signoff` | every result from a clean checkout to GDS and the released views, then the whole sign-off, the own scripts, the equivalence check and the views, then `make eco-signoff` (36 minutes on 8 threads for release 1.2 alone in run 015_release); `SIGNOFF_FLAGS=--record` records release 1.2's figures |
+| `make signoff` | every result from a clean checkout to GDS and the released views, then the whole sign-off, the own scripts, the equivalence check and the views, then `make eco-signoff` (71 minutes on 8 threads for both configurations in run 018_release); `SIGNOFF_FLAGS=--record` records release 1.2's figures |
 
 CI (`.ci/run`) runs the model's self-checks, `make test`, the flow through placement, the floorplan
 check, the early sign-off, the equivalence check, the four-state reset simulation, the sequencer
-properties, and for release 1.3 `make eco-test` and `make eco-compare`. On commit f5c996b it passed
-all 11 steps in 19 minutes from a clean clone with an empty HOME, beside a sign-off run; the commits
-after it change only the hand-off check's script and documents.
+properties, and for release 1.3 `make eco-test` and `make eco-compare`. On commit f297fe8 it passed
+all 11 steps in 9 minutes from a clean clone with an empty HOME, beside a sign-off run (run
+018_release).
