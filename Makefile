@@ -3,12 +3,16 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
+# A derivative's settings (flow/variant_lc.mk) come first, so that they stand before every default
+ifdef LAYOUT_VARIANT
+include $(LAYOUT_VARIANT)
+endif
 include tools/tools.mk
 -include flow/flow.mk
 
 TOP     := gme
 H_LANES ?= 2
-CONFIG  := signoff/gme.toml
+CONFIG  ?= signoff/gme.toml
 SIGNOFF := signoff
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -23,7 +27,7 @@ FINAL_NETLIST ?= $(LAYOUT_DIR)/final.v
 PLACED_DEF    ?= $(LAYOUT_DIR)/3_place.def
 EARLY_INPUT   ?= $(PLACED_DEF)
 
-EQCHECK_DIR     := build/eqcheck
+EQCHECK_DIR     ?= build/eqcheck
 EQCHECK_NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST)) $(SYNTH_NETLIST))
 EQCHECK_LIBS    := $(LIB_SS) $(LIB_SS_SLVT) $(MACRO_LIBS)
 PHYSICAL_CELLS  := TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL
@@ -148,28 +152,30 @@ early: $(EARLY_INPUT) $(MACRO_LIBS)
 # Every result is rebuilt first. The project's own checks and the hand-off views follow whatever the
 # verdict, and the target fails if any part failed or has no rule. The sign-off itself runs in a recipe
 # of its own, so that make -n prints it rather than running it.
-PROJECT_CHECKS  := check-floorplan-final vt-share eqcheck scan-sim xsim port-skew formal views
-# The ECO of release 1.3 on this layout, with its own sign-off and checks (flow/eco.mk)
-ECO_STAGES      := eco-signoff
+PROJECT_CHECKS  ?= check-floorplan-final vt-share eqcheck scan-sim xsim port-skew formal views
+# The other releases, each with its own sign-off and checks: the ECO of release 1.3 on this layout
+# (flow/eco.mk) and the large-cache derivative of release 2.0 (flow/lc.mk)
+RELEASE_STAGES  ?= eco-signoff lc-signoff
+RELEASE_LOGS    ?= $(ECO_SIGNOFF_LOG) $(LC_SIGNOFF_LOG)
 SIGNOFF_FAILED  := $(LAYOUT_DIR)/signoff.failed
 SIGNOFF_LOG     := $(LAYOUT_DIR)/signoff.log
 # --record writes the run's main figures into runs/signoff.csv, which later runs are held to
 SIGNOFF_FLAGS   ?=
 
 signoff-run: $(SYNTH_NETLIST) $(MACRO_LIBS) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
-  $(RELEASE_VIEWS)
+  $(SIGNOFF_VIEWS)
 	@rm -f $(SIGNOFF_FAILED) $(SIGNOFF_LOG)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG) || touch $(SIGNOFF_FAILED)
 
 signoff: signoff-run
 	@failed=""; \
 	if [ -e $(SIGNOFF_FAILED) ]; then failed=" sign-off"; fi; \
-	for check in $(PROJECT_CHECKS) $(ECO_STAGES); do \
+	for check in $(PROJECT_CHECKS) $(RELEASE_STAGES); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	echo "signoff: sign-off and project checks ran, none failed; verdict: $$(grep '^SIGNOFF ' $(SIGNOFF_LOG));" \
-	  "ECO: $$(grep '^SIGNOFF ' $(ECO_SIGNOFF_LOG))"
+	echo "signoff: sign-off and project checks ran, none failed; verdict: $$(grep '^SIGNOFF ' $(SIGNOFF_LOG))"; \
+	for log in $(RELEASE_LOGS); do echo "signoff: $$log: $$(grep '^SIGNOFF ' $$log)"; done
 
 # POWER AT 889 PS
 # This layout's power with the functional clock at 889 ps, the period of release 1.1: sign-off's power
@@ -202,3 +208,5 @@ clean:
 # FUNCTIONAL ECO
 include flow/eco.mk
 include tools/eco_compare.mk
+# LARGE-CACHE DERIVATIVE
+include flow/lc.mk

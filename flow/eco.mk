@@ -31,6 +31,10 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/src.md5 scripts/eco_design.py
 
 eco-src: $(ECO_SRC)/design.json
 
+# The patched sources are written together with the copy's design description
+$(ECO_RTL): $(ECO_SRC)/design.json
+	@test -f $@
+
 # SYNTHESIS OF THE PATCHED COPY
 # The flow's own synthesis rule, in a folder of its own; its stamp decides whether it runs.
 eco-synth: $(ECO_SRC)/design.json

@@ -24,9 +24,7 @@ foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 
 # MACROS
 # Positions are lower-left corners after orientation, snapped to the sites and rows, and the core
-# edges are read back because the rows end on whole sites. A macro in MY has its M4 pin edge on the
-# east side. u_src and u_ref stand 15 um above the core edge, clear of the 14 um that a tapped row
-# beside a macro needs, whatever the outline.
+# edges are read back because the rows end on whole sites.
 set row [lindex [$block getRows] 0]
 set site_width [expr {[[$row getSite] getWidth] / double($dbu)}]
 set row_height [expr {[[$row getSite] getHeight] / double($dbu)}]
@@ -41,14 +39,10 @@ proc snap_down {value origin step} {
   expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
 }
 
-set macro_plan {
-  u_feat0 MY {$core_left}                       {$core_top - $height}
-  u_feat1 R0 {$notch_left - $width}            {$core_top - $height}
-  u_lb    MY {0.11 * $die_width}                {$core_bottom}
-  u_corr  MY {0.30 * $die_width}                {$core_bottom}
-  u_src   MY {0.475 * $die_width}               {$core_bottom + 15.0}
-  u_ref   R0 {$core_right - $width}             {$core_bottom + 15.0}
-}
+# The plan of each design (FLOORPLAN_PLAN) sets macro_plan: wrapper, orientation and the rules for the
+# lower-left corner, evaluated here with width and height of the macro; and south_pin_span, the south
+# pins' stretch as shares of the die's width.
+source $::env(FLOORPLAN_PLAN)
 foreach {wrapper orientation x_rule y_rule} $macro_plan {
   set found {}
   foreach inst [$block getInsts] {
@@ -157,7 +151,8 @@ set scan_outputs [port_bits scan_out*]
 set half [expr {[llength $output_data] / 2}]
 set south_pins [concat [lrange $scan_outputs 0 7] [lrange $output_data 0 $half-1] \
   {m_axis_tvalid m_axis_tready m_axis_tlast} [lrange $output_data $half end] [lrange $scan_outputs 8 end]]
-spread_pins $south_pins M5 south [expr {0.625 * $die_width}] [expr {0.85 * $die_width}]
+spread_pins $south_pins M5 south [expr {[lindex $south_pin_span 0] * $die_width}] \
+  [expr {[lindex $south_pin_span 1] * $die_width}]
 
 foreach bterm [$block getBTerms] {
   if {[llength [$bterm getBPins]] == 0} {

@@ -26,6 +26,8 @@ DIE_HEIGHT         ?= 222.75
 NOTCH_WIDTH_SHARE  ?= 0.40
 NOTCH_HEIGHT_SHARE ?= 0.35
 CORE_MARGIN        ?= 1.08
+# Macro places and the south pins' stretch, as rules on the outline
+FLOORPLAN_PLAN     ?= flow/plan_gme.tcl
 
 # CELLS AND LAYERS
 PLACE_SITE      ?= asap7sc7p5t
@@ -74,7 +76,8 @@ LAYOUT_ENV = LAYOUT_DIR='$(LAYOUT_DIR)' NETLIST='$(LAYOUT_NETLIST)' SDC_FILE='$(
   PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)' SC_LEF_FILES='$(SC_LEFS)' SRAM_LEF_FILES='$(MACRO_LEFS)' \
   SLOW_LIB_FILES='$(LAYOUT_SLOW_LIBS)' FAST_LIB_FILES='$(LAYOUT_FAST_LIBS)' \
   DIE_WIDTH='$(DIE_WIDTH)' DIE_HEIGHT='$(DIE_HEIGHT)' NOTCH_WIDTH_SHARE='$(NOTCH_WIDTH_SHARE)' \
-  NOTCH_HEIGHT_SHARE='$(NOTCH_HEIGHT_SHARE)' CORE_MARGIN='$(CORE_MARGIN)' PLACE_SITE='$(PLACE_SITE)' \
+  NOTCH_HEIGHT_SHARE='$(NOTCH_HEIGHT_SHARE)' CORE_MARGIN='$(CORE_MARGIN)' FLOORPLAN_PLAN='$(FLOORPLAN_PLAN)' \
+  PLACE_SITE='$(PLACE_SITE)' \
   TAP_CELL='$(TAP_CELL)' SCAN_OUT_BUFFER='$(SCAN_OUT_BUFFER)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   HOLD_CELLS='$(HOLD_CELLS)' SIGNAL_LAYERS='$(SIGNAL_LAYERS)' CLOCK_LAYERS='$(CLOCK_LAYERS)' \
   PLACE_DENSITY='$(PLACE_DENSITY)' PLACE_TIMING_DRIVEN='$(PLACE_TIMING_DRIVEN)' SCAN_CHAINS='$(SCAN_CHAINS)' CLOCK_ROOT_BUFFER='$(CLOCK_ROOT_BUFFER)' \
@@ -89,7 +92,7 @@ LAYOUT_ENV = LAYOUT_DIR='$(LAYOUT_DIR)' NETLIST='$(LAYOUT_NETLIST)' SDC_FILE='$(
 # only on new content.
 LAYOUT_VARS_common    = LAYOUT_SDC LAYOUT_SLOW_LIBS LAYOUT_FAST_LIBS DONT_USE_CELLS HOLD_CELLS DIE_WIDTH DIE_HEIGHT \
                         NOTCH_WIDTH_SHARE NOTCH_HEIGHT_SHARE CORE_MARGIN
-LAYOUT_VARS_floorplan = LAYOUT_NETLIST TECH_LEF SC_LEFS MACRO_LEFS PLACE_SITE TAP_CELL
+LAYOUT_VARS_floorplan = LAYOUT_NETLIST TECH_LEF SC_LEFS MACRO_LEFS PLACE_SITE TAP_CELL FLOORPLAN_PLAN
 LAYOUT_VARS_pdn       =
 LAYOUT_VARS_place     = SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PLACE_TIMING_DRIVEN SCAN_CHAINS SCAN_OUT_BUFFER SETUP_MARGIN \
                         SLVT_SWAP_SHARE
@@ -99,7 +102,7 @@ LAYOUT_VARS_route     = SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN SLVT_SWAP_SHARE 
 LAYOUT_VARS_finish    = FILL_CELLS
 
 LAYOUT_SOURCES = $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(LAYOUT_SDC_ALL) flow/setup.tcl
-LAYOUT_INPUTS_floorplan = $(LAYOUT_NETLIST) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) flow/scan_swap.tcl
+LAYOUT_INPUTS_floorplan = $(LAYOUT_NETLIST) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) flow/scan_swap.tcl $(FLOORPLAN_PLAN)
 LAYOUT_INPUTS_pdn       = $(LAYOUT_DIR)/1_floorplan.odb
 LAYOUT_INPUTS_place     = $(LAYOUT_DIR)/2_pdn.odb flow/scan_stitch.tcl
 LAYOUT_INPUTS_cts       = $(LAYOUT_DIR)/3_place.odb flow/scan_stitch.tcl
@@ -159,15 +162,18 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/6_finish.def flow/merge_gds.py $(GDS_FILE
 
 # The placed database is held to the floorplan in CI, the routed one at sign-off, together with the
 # feed points of the supply.
+FLOORPLAN_CHECK_ARGS ?= --settings flow/flow.mk --sources signoff/gme.toml
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
-  --settings flow/flow.mk --max-utilization $(UTILIZATION_LIMIT) --sources signoff/gme.toml
+  --max-utilization $(UTILIZATION_LIMIT) $(FLOORPLAN_CHECK_ARGS)
 
 .PHONY: check-floorplan check-floorplan-final layout-force
 check-floorplan: $(LAYOUT_DIR)/3_place.def
 	$(FLOORPLAN_CHECK) --def $<
+	$(if $(REGION_CHECK),$(REGION_CHECK) --def $< --out $(LAYOUT_DIR)/regions_place.rpt)
 
 check-floorplan-final: $(LAYOUT_DIR)/final.def
 	$(FLOORPLAN_CHECK) --def $<
+	$(if $(REGION_CHECK),$(REGION_CHECK) --def $< --out $(LAYOUT_DIR)/regions_final.rpt)
 
 layout-force:
 
@@ -182,7 +188,7 @@ $(LAYOUT_DIR)/3_place.v: $(LAYOUT_DIR)/3_place.odb
 	@test -f $@
 
 # README PICTURE
-# doc/layout.png is generated and committed. This rule draws it again from the finished layout: the
+# doc/layout.png (doc/layout_lc.png for the derivative) is generated and committed. This rule draws it again from the finished layout: the
 # SRAMs, the cells coloured by unit and the ports, without routing. Its inputs are summed into a stamp
 # as for the stages, so a DEF of the same content leaves the picture as it is.
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -194,7 +200,9 @@ $(LAYOUT_DIR)/layout_png.stamp: $(PICTURE_INPUTS) layout-force
 	@{ md5sum $(PICTURE_INPUTS); echo 'PICTURE_WIDTH=$(PICTURE_WIDTH)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-doc/layout.png: $(LAYOUT_DIR)/layout_png.stamp
+LAYOUT_PICTURE ?= doc/layout.png
+
+$(LAYOUT_PICTURE): $(LAYOUT_DIR)/layout_png.stamp
 	@echo "layout: floorplan picture -> $@"
 	@rm -f $@
 	@$(PICTURE_PYTHON) flow/floorplan_picture.py --def $(LAYOUT_DIR)/final.def --lef $(SC_LEFS) $(MACRO_LEFS) \
@@ -410,12 +418,15 @@ handoff-check-try: $(HANDOFF_INPUTS) $(SPEF) scripts/handoff_check.py $(LAYOUT_D
 # are committed, and sign-off holds the committed copies equal to a fresh build.
 RELEASE_DIR   ?= build/release
 RELEASE_VIEWS  = $(addprefix $(RELEASE_DIR)/,gme.lef gme_ss.lib gme_ff.lib gme_func.sdc gme_shift.sdc)
+# The views that sign-off holds equal to the committed ones (a derivative names its own)
+SIGNOFF_VIEWS ?= $(RELEASE_VIEWS)
 RELEASE_NOTE   = Generated by make release-views from the finished layout; do not edit.
 
 .PHONY: commit-views
 release-views: $(RELEASE_VIEWS)
 
 commit-views: $(RELEASE_VIEWS)
+	$(if $(LAYOUT_VARIANT),$(error commit-views is the frozen design's; a derivative commits its own (make lc-commit-views)))
 	@mkdir -p views
 	cp $(RELEASE_VIEWS) views/
 

@@ -333,16 +333,18 @@ def pin_edge_side(master, orient):
 
 
 # SETTINGS
-def read_settings(path, names):
+def read_settings(paths, names):
+    """The first setting of each name, the files read in the order given."""
     values = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"^\s*([A-Z_]+)\s*(?:\?|:)?=\s*(.*?)\s*$", line)
-            if match and match.group(1) in names and match.group(1) not in values:
-                values[match.group(1)] = match.group(2)
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"^\s*([A-Z_]+)\s*(?:\?|:)?=\s*(.*?)\s*$", line)
+                if match and match.group(1) in names and match.group(1) not in values:
+                    values[match.group(1)] = match.group(2)
     missing = [name for name in names if name not in values]
     if missing:
-        raise CheckError("%s does not set %s" % (path, ", ".join(missing)))
+        raise CheckError("%s does not set %s" % (" and ".join(paths), ", ".join(missing)))
     return values
 
 
@@ -367,7 +369,8 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed or routed DEF and the layout settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
-    parser.add_argument("--settings", required=True, help="the layout settings (flow/flow.mk)")
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="the layout settings (flow/flow.mk), a derivative's own first")
     parser.add_argument("--max-utilization", type=float, required=True, help="bound on utilization in percent")
     parser.add_argument("--notch", type=float, nargs=2, default=(0.40, 0.35), metavar=("WIDTH", "HEIGHT"),
                         help="notch as shares of the bounding box")
@@ -390,7 +393,7 @@ def main():
     report = Report()
     try:
         run_checks(report, options, layers, sites, macros, design, settings)
-    except (CheckError, KeyError, ValueError, IndexError) as error:
+    except (OSError, CheckError, KeyError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
         print("FAIL  input        %s" % error)
         return 1
     print("check_floorplan: %s" % ("FAIL, %d checks failed" % report.failures if report.failures else "PASS"))
