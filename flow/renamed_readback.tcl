@@ -20,11 +20,20 @@ if {$::env(READBACK_STEP) eq "macro"} {
       [$master getType] [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}] \
       [llength [$master getMTerms]]]
   }
+  # Each model is read alone after the ones before, so each must add one library that holds the cell.
+  set before 0
   foreach file $::env(READBACK_LIBS) {
-    set library [read_liberty $file]
-    set cells [get_lib_cells -quiet [get_name $library]/$cell]
-    set pins [expr {[llength $cells] == 1 ? [llength [get_lib_pins -quiet [get_name $library]/$cell/*]] : 0}]
-    finding [expr {[llength $cells] == 1}] "timing model: [file tail $file] holds [llength $cells] cell $cell in library [get_name $library], $pins pins"
+    read_liberty $file
+    set holders {}
+    foreach library [get_libs *] {
+      if {[llength [get_lib_cells -quiet [get_name $library]/$cell]] == 1} {
+        lappend holders [get_name $library]
+      }
+    }
+    set pins [llength [get_lib_pins -quiet [lindex $holders end]/$cell/*]]
+    finding [expr {[llength $holders] == $before + 1}] \
+      "timing model: [file tail $file] adds a library that holds $cell ([lindex $holders end]), $pins pins"
+    set before [llength $holders]
   }
 } else {
   read_lef $::env(TECH_LEF)

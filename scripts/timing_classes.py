@@ -15,6 +15,11 @@ import sys
 CLASSES = [
     ("port paths", lambda s, e: "/" not in s or "/" not in e),
     ("SRAM reads", lambda s, e: ".u_macro/" in s),
+    # The load stream's hops: into its first stage, between its stages, out of its second, and within one
+    ("load stream: into u_load_near", lambda s, e: "u_load_near." in e and "u_load_near." not in s),
+    ("load stream: u_load_near to u_load_far", lambda s, e: "u_load_near." in s and "u_load_far." in e),
+    ("load stream: out of u_load_far", lambda s, e: "u_load_far." in s and "u_load_far." not in e),
+    ("load stream: within a stage", lambda s, e: re.search(r"u_load_(near|far)\.", s + " " + e) is not None),
     ("registered output ready, stall fan-out", lambda s, e: "stall" in s),
     ("shear-parameter broadcast",
      lambda s, e: re.search(r"\.(bc|slot)_(alpha|beta|gamma|delta)", s) is not None),
