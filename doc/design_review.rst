@@ -198,3 +198,115 @@ Closure review
      - The model sessions read the parasitics first. The models are unchanged,
        and every input meets hold in them at SS and FF.
      - ``make model-check``, run 011_release
+
+ECO review (release 1.3)
+------------------------
+
+Findings of the review of the plan of the release 1.3 ECO (plan, Functional ECO of release 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A netlist-driven patch would bring the resynthesized netlist, which has no
+       scan, into the routed database: the 16 ``scan_out`` ports driven low, the
+       chain buffers dead, the new gates' test enables tied low, while ``equiv``
+       and ``rtl`` still pass, since they compare with ``scan_en`` at 0.
+     - high
+     - Only the changed registers' fan-in cones and the new registers come in; new
+       flops are swapped to scan cells and stitched into the existing chains, and a
+       new gate's test enable joins ``scan_en``.
+     - ``make eco-scan-patch`` and ``make eco-scan-final`` (chain check and scan
+       shift of all 16 chains before routing and at the end), runs 016_eco and
+       018_release
+   * - E2
+     - Editing the frozen design in place would lay the new RTL out afresh: the
+       ``frozen`` placement would fail on nearly every cell, the locked bench would
+       fail the lock check, and release 1.2 would no longer sign off.
+     - high
+     - ``rtl/``, ``tb/``, ``tests/cases/``, ``model/`` and ``signoff/gme.toml``
+       stay as in release 1.2; the patch lives in ``eco/`` and make applies it to a
+       copy; ``signoff/gme_eco.toml`` has its own ``[frozen]`` section and goals.
+     - ``make signoff`` from a clean checkout: release 1.2 SIGNOFF PASS with its
+       routed DEF's MD5 35467e01453c, and ``frozen`` applicable and passing in the
+       ECO's sign-off, run 018_release
+   * - E3
+     - With a best count of 9 and ``min_inliers`` of 0, 3, 4, 10 and 63, a compare
+       that rejects at equality, a stuck low bit of the field or a clamp written as
+       "0 means 3" gave the same results as the right design.
+     - high
+     - Cases on the acceptance boundary (``min_inliers`` equal to a frame's best
+       count and one above), best counts that set each field bit both ways (31, 32,
+       62, 63), values 1 and 2 on a frame with a best count of 2, and 3 on a frame
+       with exactly 3.
+     - the ``min_inliers`` bench run, seen to fail on scratch variants with an
+       off-by-one compare, each stuck field bit and no clamp (ECO notes, run 016_eco)
+   * - E4
+     - Sign-off's ``frozen`` check reads a DEF; with the router's own database as
+       its start it could not run and would fail.
+     - medium
+     - ``start`` is release 1.2's routed DEF, the file whose MD5 the ECO stage
+       checks before it starts.
+     - ``frozen`` applicable and passing (11 of 11 items) in the ECO's sign-off,
+       runs 017_release and 018_release
+
+Derivative review (release 2.0)
+-------------------------------
+
+Findings of the review of the plan of the release 2.0 derivative (plan, Derivative of release 2.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Built from the same sources with no rename, the derivative's LEF macro,
+       Liberty cell, GDS structure, netlist module and SDC design would all be
+       ``gme``, 234.7 um square, beside release 1.3.1's ``gme`` of 222.75 um; one chip
+       library can't hold two macros of one name. ``gme-lc`` can't be the name,
+       since a hyphen is no Verilog identifier.
+     - high
+     - The derivative's hand-off views name the cell ``gme_lc``; the RTL's module and
+       the locked bench keep ``gme``. Sign-off refuses a layout named otherwise than
+       the design's top (run 019_lc), so the views are renamed after the flow writes
+       them (``make lc-renamed-views``).
+     - the rename check (each renamed view names ``gme_lc`` and differs from the
+       flow's view by the name alone: LEF, both Liberty models, both constraints,
+       GDS, netlist, parasitics) and the read-back of the abstract, models, netlist
+       and constraints under ``gme_lc``; ``make rename-check-try`` in CI, which sees
+       the check fail on views that still say ``gme`` and on a moved pin; sign-off
+       of the layout the views come from, run 019_lc
+   * - D2
+     - The first cut put the detector in the south arm's west part with the fitter,
+       front end and model table (about 73% full there), and left the north band
+       at about 15%, while the new notch moves about 2,000 um2 of room from the
+       south arm to the north band.
+     - high
+     - The detector goes in the north band, below and between the feature SRAMs,
+       with its line-buffer side beside ``u_lb``; the plan states each region's
+       cell area against its free area.
+     - the region table of the first placement and of the routed layout (plan,
+       Derivative of release 2.0), held by the floorplan check of the derivative to
+       70% a region and half of each planned unit in its region; ``doc/layout_lc.png``
+   * - D3
+     - Release 1.2's feed points are a fixed list; on the derivative's notch the VSS
+       points at (137.5, 137.5) and (187.5, 137.5) fall in the notch, where there is
+       no strap, so the ``ir`` check could not run on a copied list.
+     - medium
+     - The derivative's feed points are written from its own outline by the same
+       rule (``make lc-feed-points``: every 50 um bump site of each rail inside the
+       core and outside the notch, on a strap of its rail).
+     - the floorplan check's ``sources`` item on the derivative, seen to fail on a
+       point in the notch and on one off its strap (``make lc-feed-points-try``, in
+       CI); sign-off's ``ir`` on the new list, run 019_lc

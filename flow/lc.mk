@@ -121,3 +121,27 @@ rename-check-try: views/gme.lef views/gme_ss.lib views/gme_func.sdc scripts/rena
 	@if python3 scripts/rename_cell.py check lef views/gme.lef $(RENAME_TRY_DIR)/gme_lc_moved.lef --old gme --new gme_lc; then \
 	  echo "rename-check-try: the check passed an abstract with a moved pin"; exit 1; fi
 	@echo "rename-check-try: PASS (renamed copies pass; copies that still name gme or differ beyond the name fail)"
+
+# THE FEED-POINT CHECK ON DAMAGED LISTS
+# The floorplan check must fail on a copy of the derivative's feed points with one VSS point added in the
+# notch (release 1.2's point at 137.5, 137.5, which the new notch covers), and on one with a VDD point
+# moved 5 um east, off its rail's strap onto the other rail's.
+ifdef LAYOUT_VARIANT
+FEED_TRY_DIR := build/lc/feed_points_try
+
+.PHONY: feed-points-try
+feed-points-try: $(LAYOUT_DIR)/3_place.def
+	@rm -rf $(FEED_TRY_DIR) && mkdir -p $(FEED_TRY_DIR)
+	sed 's/^VSS = \[/VSS = [ ["M9", 137.5, 137.5],/' $(CONFIG) > $(FEED_TRY_DIR)/in_notch.toml
+	sed 's/\["M9", 62.5, 62.5\]/["M9", 67.5, 62.5]/' $(CONFIG) > $(FEED_TRY_DIR)/off_strap.toml
+	@for case in in_notch:'lies in the notch' off_strap:'is on no M9 strap of its rail'; do \
+	  name=$${case%%:*}; expect=$${case#*:}; \
+	  ! cmp -s $(CONFIG) $(FEED_TRY_DIR)/$$name.toml || { echo "feed-points-try: $$name copy is unchanged"; exit 1; }; \
+	  python3 scripts/check_floorplan.py --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --max-utilization $(UTILIZATION_LIMIT) \
+	    --settings flow/variant_lc.mk flow/flow.mk --notch 0.50 0.45 --sources $(FEED_TRY_DIR)/$$name.toml --def $< \
+	    > $(FEED_TRY_DIR)/$$name.log 2>&1 && { echo "feed-points-try: the check passed the $$name copy"; exit 1; }; \
+	  grep -E '^FAIL|^        ' $(FEED_TRY_DIR)/$$name.log | grep -v 'utilization' | head -3; \
+	  grep -q "$$expect" $(FEED_TRY_DIR)/$$name.log || { echo "feed-points-try: no '$$expect' for $$name"; exit 1; }; \
+	done
+	@echo "feed-points-try: PASS (the floorplan check fails on a point in the notch and on one off its strap)"
+endif
