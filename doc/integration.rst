@@ -380,3 +380,77 @@ arrived 1.94 ps early on the early edge at SS, and read hold at SS 1.95 ps low.
 The 12 new registers sit in scan chain 7, which now holds 1,521 flops against
 1,508 or 1,509 in the others, so a shift of every chain takes 1,521 cycles.
 
+
+Release 2.0: the large-cache derivative ``gme_lc``
+--------------------------------------------------
+
+Release 2.0 is a second macro, ``gme_lc``, for the encoder-core variant with the
+larger reference cache. Its function, ports, port order on each edge, port
+budgets, grade (833 ps in ``func``, scan shift at 4.0 ns), cycles at every port,
+clocking, reset, scan and supply are release 1.3's (release 1.2's RTL with the
+``min_inliers`` field). It is a new layout on a new outline, so it has its own
+views, which a chip library can hold beside release 1.3.1's ``gme``: every view
+names the cell ``gme_lc``. ``make lc-renamed-views`` writes them into
+``build/lc/release``.
+
+=======================  ============================================================
+View                     Contents
+=======================  ============================================================
+``gme_lc.gds``           Merged layout, top structure ``gme_lc``
+``gme_lc.lef``           Abstract, ``MACRO gme_lc`` (``FOREIGN gme_lc``), as for
+                         release 1.2: full box as size, M1 to M7 blocked over the L less
+                         the notch and 0.1 um round each pin, M8 and M9 drawn
+``gme_lc.v``             Final netlist, module ``gme_lc``
+``gme_lc.spef``          Parasitics, ``*DESIGN "gme_lc"``
+``gme_lc_func.sdc``,     Constraints of both modes written out flat, with
+``gme_lc_shift.sdc``     ``current_design gme_lc``
+``gme_lc_ss.lib``,       Timing models, libraries ``gme_lc_ss`` and ``gme_lc_ff``, cell
+``gme_lc_ff.lib``        ``gme_lc``
+=======================  ============================================================
+
+The LEF, the models and the constraints are committed in ``views/lc``. The views
+are the flow's views of the derivative with the cell's name changed at the places
+that carry it, and are checked to differ from them by the name alone (plan, The
+cell name ``gme_lc``). The derivative's netlist inside sign-off and the bench is
+still the RTL's module ``gme``.
+
+Footprint and notch. The macro is an L inside a 234.7 x 234.7 um box
+(55,084 um2). The notch, left for the larger reference cache, is x 117.35 to
+234.7 and y 129.085 to 234.7 (0.50 W x 0.45 H), and holds no cell, pin, wire or
+strap of the macro. The abstract's size is the full box; the top must let the
+cache overlap the box in the notch, as for release 1.3.1.
+
+=======================================  =====  =====  ===================
+Pins of ``gme_lc``                       Edge   Layer  Position (um)
+=======================================  =====  =====  ===================
+``s_axis_tdata[255:0]``                  West   M4     y 5.0 to 133.1
+``s_axis_tvalid``, ``s_axis_tlast``      West   M4     y 133.6 and 134.1
+``s_axis_tready``                        West   M4     y 134.6
+``rst_n``, ``scan_en``                   West   M4     y 135.0 and 135.6
+``scan_in[15:0]``                        West   M4     y 136.0 to 143.3
+``clk``                                  West   M4     y 117.4
+``m_axis_tdata[63:0]``                   South  M5     x 151.8 to 194.4
+``m_axis_tvalid``, ``m_axis_tlast``      South  M5     x 172.4 and 173.7
+``m_axis_tready``                        South  M5     x 173.1
+``scan_out[15:0]``                       South  M5     x 146.7 to 199.5
+=======================================  =====  =====  ===================
+
+The pins keep release 1.2's edges, layers and order; their positions follow the
+outline (west pins from 5 um to 6 um below ``u_feat0``, clk at the middle of the
+west edge, south pins from 0.625 to 0.85 of the width).
+
+Supply. ``VDD`` and ``VSS`` are pins on the M9 straps as in release 1.2. The
+grid was judged with 21 VDD and 12 VSS feed points on M9 under each rail's 50 um
+bump array, every site of the L outside the notch, written from the outline
+(release 1.2's two VSS points at (137.5, 137.5) and (187.5, 137.5) lie in the new
+notch); sign-off's ir check read 2.43% (17.0 mV) of static drop on VSS and 1.20%
+on VDD at TT (run 019_lc). A top that feeds the straps more sparsely must judge
+the drop again.
+
+Timing. The reference register of the port budgets in the derivative's
+constraints is ``u_warp.u_load.cmd_wr[2]``, which the constraints' writer picks
+near the tree's mean arrival at SS and FF (the ECO's method of matching sign-off's
+picks was not needed: the constraints read every worst slack within 0.25 ps of
+sign-off's in both modes at SS and FF, run 019_lc). Setup at SS in ``func`` is
++37.7 ps and hold at FF +6.9 ps in sign-off; port registers lie within 9.7 ps
+(SS) and 8.0 ps (FF) of the tree's mean arrival.

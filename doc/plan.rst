@@ -884,3 +884,164 @@ therefore the netlist that the ECO builds, which sign-off's equiv proves equal t
 the resynthesized netlist and ``make eco-eqcheck`` proves equal to the patched
 RTL. The check does not report which point its first read failed, so the item
 stays open as the sign-off command's.
+
+The derivative of release 2.0 (run 019_lc) narrows this further. Five layouts of
+one netlist, the derivative's at S = 234.5, 234.6, 234.7 and 234.9 um and run e
+again, were each checked alone: the one at 234.5 um falls back with the same 28
+registers, in a whole sign-off and alone, and the other four pass. They share
+every register name and every function and differ only in placement and in the
+buffers, sizes, pin swaps and Vt that the flow adds. So the fallback follows the
+layout rather than the ECO, and a layout passes or fails the check on differences
+that change no function. The released derivative's layout (234.7 um) passes.
+
+Derivative of release 2.0 (large-cache outline)
+-----------------------------------------------
+
+The chip's second encoder-core variant carries a larger reference cache, whose
+northeast notch takes 0.50 W x 0.45 H of the bounding box instead of 0.40 W x
+0.35 H. The derivative ``gme_lc`` is release 1.3's function (release 1.2's
+frozen RTL with the ``min_inliers`` patch of ``eco/`` applied, the copy that
+``make eco-src`` writes, and the ECO's ``design.json``), with ``H_LANES`` = 2,
+the 833 ps grade in ``func``, scan shift at 4.0 ns, and release 1.2's ports,
+port budgets, drivers, loads, constraints, scan and crossings. It is laid out
+anew by the same flow scripts with the settings of ``flow/variant_lc.mk``
+(``make lc-TARGET`` makes any target with them, in ``build/lc``) and signed off
+with ``signoff/gme_lc.toml``, which includes the locked ``gme-lc`` limits. No RTL
+was edited. Release 1.2's and release 1.3's builds come out byte for byte
+(routed DEF MD5 35467e01453c and 238b91736e18): what differs between the designs
+is in the derivative's own settings file and plan.
+
+Outline and size
+~~~~~~~~~~~~~~~~
+
+The outline is a square of side S with the notch at x 0.50 S to S and y 0.55 S
+to S. The first cut was S = 234.5 um, from release 1.2's 15,077 um2 of routed
+cells and the L's free area. Utilization is held by the floorplan check to at
+most 53.0% (the band is 52.5 to 53.5% around the specification's 53%), measured
+on the routed database as standard cells with taps and ties over the L less
+macros, 2 um halos and the notch. Four routed tries of the same netlist (run
+019_lc):
+
+========  ===============  ==============  ===========  =====================
+S (um)    Cells, taps      Free area       Utilization  Setup at SS, the
+          (um2)            (um2)                        flow's own route (ps)
+========  ===============  ==============  ===========  =====================
+234.5     15,108           28,496          53.0%        +20.8 (sign-off +30.2)
+234.6     14,972           28,526          52.5%        +17.0
+234.7     15,041           28,577          52.6%        +32.3 (sign-off +37.7)
+234.9     15,017           28,659          52.4%        +7.1
+========  ===============  ==============  ===========  =====================
+
+At 234.5 um the cells fill 53.02%, over the check's bound; at 234.6 and 234.9
+they fall below 52.5%, since repair moves the cell area by about 140 um2 from one
+box to the next. S is 234.7 um: the box is 55,084 um2 (the goal is at most
+57,500), the L 42,690 um2, and routed cells with taps and ties take 15,041 um2 of
+the 28,577 um2 free, 52.6%.
+
+Floorplan
+~~~~~~~~~
+
+The plan of ``flow/plan_lc.tcl`` writes every place as a share of S or from the
+notch's edges, which it finds from the rows (the top row ends at the notch's west
+edge, and the lowest row that stops short of the core's east edge starts the north
+band), never as coordinates. At S = 234.7 um the notch's core edges lie at
+x 116.26 and y 128.25, the west arm is 117.35 um wide, the north band 105.6 um
+tall and the south arm 129.1 um tall.
+
+========  ======  ====================================  ==========================
+Macro     Orient  Rule                                  Place at S = 234.7 (um)
+========  ======  ====================================  ==========================
+u_feat0   MY      west and north core edges             (1.08, 149.33)
+u_feat1   R0      notch's west edge, north core edge    (83.00, 149.33)
+u_lb      MY      0.11 S, south core edge               (25.81, 1.10)
+u_corr    MY      0.30 S, south core edge               (70.36, 1.10)
+u_src     MY      0.475 S, 15 um above south edge       (111.46, 15.94)
+u_ref     R0      east core edge, 15 um above south     (200.34, 15.94)
+========  ======  ====================================  ==========================
+
+The feature SRAMs stand 48.7 um apart with the matcher and the detector between
+them; ``u_src`` and ``u_ref`` leave 72 um for the filter lanes. Inputs and
+``s_axis_tready`` are spread on M4 along the west edge from 5 um to 6 um below
+``u_feat0`` (278 pins, clk at the middle of the west edge), outputs and
+``scan_out`` on M5 along the south edge from 0.625 S to 0.85 S (83 pins).
+
+The supply feed points are written from the outline (``make lc-feed-points``)
+into ``signoff/gme_lc.toml`` by release 1.2's rule: every site of each rail's
+50 um bump array inside the core and outside the notch, on M9 over a strap of its
+rail. That gives 21 VDD and 12 VSS points; release 1.2's points at (137.5, 137.5)
+and (187.5, 137.5) fall in the new notch and are not in the list. The floorplan
+check holds each point to the routed DEF's straps and the notch, and is seen to
+fail on a copy with a point in the notch and on one with a point off its strap
+(``make lc-feed-points-try``, in CI).
+
+Regions
+~~~~~~~
+
+Placement is global and unconstrained, as in release 1.2: the macros, pins and
+the data flow place the units. ``scripts/region_table.py`` counts placed
+standard-cell area (taps and ties included) by the region that holds each cell's
+centre. Flat synthesis names only registers into their unit, so a cell without
+a unit takes the unit that most of its neighbours on nets of up to 32 pins have.
+Free area is each region's area less macros and halos. First placement of the
+derivative at S = 234.7 (``build/lc/layout/3_place.def``), against the plan's
+estimates:
+
+===================  =========  =========  =====  ===========  ===================================
+Region               Free       Cells      Fill   Plan's       Largest units (um2)
+                     (um2)      (um2)             estimate
+===================  =========  =========  =====  ===========  ===================================
+North band           6,044      2,937      48.6%  about 60%    detector 1,527, warp 554, matcher
+(x 0 to 0.5 S,                                                 311, feature wrappers 460
+y 0.55 S to S)
+South arm, west 40%  9,379      4,905      52.3%  about 42%    fitter 1,951, detector 1,102,
+                                                               front end 848, warp 452
+South arm, east 60%  13,155     6,837      52.0%  --           warp 5,924, ``u_ref`` 329, front
+                                                               end 281
+===================  =========  =========  =====  ===========  ===================================
+
+The detector keeps 58% of its cells in the north band, below and between the
+feature SRAMs, and 42% beside ``u_lb`` (its line-buffer side); the fitter lies
+wholly in the south arm's west part beside ``u_corr``; 85% of the warp evaluator
+lies in the south arm's east 60%, and 8% reaches up under ``u_feat1`` at the
+notch's corner. The plan expected the north band fuller (about 3,600 um2) and the
+south arm's west part emptier; placement spread the three regions evenly, at 49
+to 52%, which is the finding's aim (no region over-filled). On the routed layout
+the fills are 49.8%, 53.9% and 53.0%. The floorplan check of the derivative holds
+every region to 70% and each planned unit (detector and matcher in the north band,
+fitter and model table in the south arm's west part, warp evaluator and output in
+its east part) to at least half of its cells in its region.
+
+The cell name ``gme_lc``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+One chip library holds both variants, so the derivative's hand-off views name
+the cell ``gme_lc``: netlist module, LEF macro (and its ``FOREIGN``), Liberty
+cell and library (``gme_lc_ss``, ``gme_lc_ff``), GDS top structure, SDC
+``current_design`` and the parasitics' ``*DESIGN``. The RTL's module and the
+locked bench keep ``gme``, since the name ``gme-lc`` of the level is no Verilog
+identifier.
+
+Renaming at synthesis was tried first, as a scratch run (run 019_lc): release
+1.2's netlist, DEF and GDS with the top renamed to ``gme_lc``, signed off by a
+scratch configuration with ``--only rtl,equiv,gatesim``. All three checks stop
+before comparing: rtl and gatesim with "the layout is of gme_lc, and the design's
+top is gme", equiv with "Module `gme' not found", because sign-off takes the top
+from ``design.json``, whose ``top`` is the RTL's ``gme``. So the derivative is
+laid out and signed off as ``gme``, and the views are renamed at export. The flow
+writes its usual views into ``build/lc/views`` and ``build/lc/release_gme``, and
+``make lc-renamed-views`` (``scripts/rename_cell.py``) writes ``gme_lc.lef``,
+``gme_lc_ss.lib``, ``gme_lc_ff.lib``, ``gme_lc_func.sdc``, ``gme_lc_shift.sdc``,
+``gme_lc.gds``, ``gme_lc.v`` and ``gme_lc.spef`` into ``build/lc/release``,
+changing only the places that name the cell (each must be found exactly once) and
+the generated-file note. Its own check then holds each renamed view to its source:
+the text views must be line for line the same but for those places and the note,
+and must name ``gme_lc`` there and ``gme`` nowhere; the GDS must have one top
+structure ``gme_lc``, no structure ``gme``, the same structures below it and the
+same shapes, compared by KLayout once the top's name is set aside. A session of
+the router then reads the renamed abstract and both models (the macro and each
+library's cell ``gme_lc``), and another links the renamed netlist under
+``gme_lc`` and reads both modes' constraints on it. ``make rename-check-try``, in
+CI, sees the check pass on renamed copies of release 1.2's committed views and
+fail on the copies that still name ``gme`` and on a renamed abstract with one pin
+moved. The five text views are committed in ``views/lc``, and sign-off's
+``rebuilt`` holds them equal to a fresh build.
