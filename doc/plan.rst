@@ -1045,3 +1045,46 @@ CI, sees the check pass on renamed copies of release 1.2's committed views and
 fail on the copies that still name ``gme`` and on a renamed abstract with one pin
 moved. The five text views are committed in ``views/lc``, and sign-off's
 ``rebuilt`` holds them equal to a fresh build.
+
+Timing at 833 ps
+~~~~~~~~~~~~~~~~
+
+The flow met setup at 833 ps on the first layout of every size tried (+7.1 to
++32.3 ps in its own timer after routing, sign-off +30.2 ps at 234.5 um), with
+LVT and RVT sizing alone: the SLVT swap found no failing path and changed no
+cell. So no closure attempt beyond the flow was needed, and the derivative is
+signed off at 833 ps. Sign-off of the release layout (run 019_lc) reads +37.7 ps
+of setup at SS in ``func`` and +6.9 ps of hold at FF. ``make lc-timing-classes
+PATHS_WINDOW=400`` times the routed layout with sign-off's SS parasitics and
+sorts every endpoint within 400 ps of failing into the classes of release 1.2's
+table, with the load stream's hops split out (a hop's worst endpoint, whichever
+way the path runs):
+
+======================================  ======  =======  =====================  ==================================================
+Class                                   Ends    Worst    Worst path: cell,      Worst path
+                                        <400    (ps)     wire, skew (ps)
+======================================  ======  =======  =====================  ==================================================
+Fitter divider, scorer and control      1,531   +37.7    701.3, 12.6, -30.5     ``u_fitter.read_data[1]`` to ``u_scorer.p2_low[18]``
+Fitter multiplier and accumulator       263     +45.7    726.2, 3.5, -5.5       ``u_mac.prod_low3[14]`` to ``u_mac.prod4[35]``
+Warp control, fetch and load            3,798   +50.9    673.6, 15.3, -42.0     ``u_out.gain_byte[1]`` to ``u_out.operand_addend[1]``
+Warp lanes' multiply-add trees          2,864   +55.2    698.8, 6.2, -12.7      vertical lane 0, tap 5 to ``part_q[110]``
+Others (detector and the rest)          3,876   +56.7    684.6, 28.6, -18.1     ``u_nms.check_score[1]`` to ``u_nms.fill_beaten[14]``
+Port paths                              643     +57.1    167.0, 21.5, -         ``m_axis_tready`` to ``u_output.rd_ptr``
+Registered output ready, stall fan-out  49      +96.9    610.6, 19.2, -43.3     ``u_out.stall`` to ``u_vgroup.stall_copy_v``
+Load stream: out of ``u_load_far``      171     +106.9   549.7, 22.6, -68.5     ``u_load_far.spare_valid`` to a warp clock gate
+Load stream: within a stage             446     +124.5   582.5, 34.4, -34.1     inside ``u_load_near``'s skid buffer
+Load stream: into ``u_load_near``       7       +258.6   487.6, 7.2, -29.7      ``u_load_far.spare_valid`` back to ``u_load_near``
+Shear-parameter broadcast               74      +266.8   498.9, 4.9, -12.4      ``u_seq.bc_alpha[12]`` to ``u_hgroup.model_sum[66]``
+Load stream: ``u_load_near`` to         0       >400     -                      -
+``u_load_far``
+SRAM reads                              0       >400     -                      -
+======================================  ======  =======  =====================  ==================================================
+
+Every class is set by cell delay; wires take at most 6% of a worst register
+path's data delay (11% on the port path). Global placement put both load-stream
+stages in the middle of the crossing (their registers between x 55 and 143 um,
+the front end to the west and ``u_src``, ``u_ref`` to the east), so the hop
+between them is short and the longest hop, out of ``u_load_far`` into the warp
+evaluator, keeps 107 ps; no hop comes near what it can carry at SS. The stall's
+fan-out keeps 97 ps (203 ps in release 1.2, whose warp evaluator reached further
+into the west arm), and the shear parameters 267 ps.
