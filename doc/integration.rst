@@ -12,6 +12,7 @@ Speed grades
 =======  ============  ==========  ==================================================
 Release  Commit        ``clk``     Use
 =======  ============  ==========  ==================================================
+2.0      9a0aa48       833 ps      ``gme_lc``: 1.3's function on the large-cache outline
 1.3      085b027       833 ps      1.2 GHz grade with ``min_inliers``, an ECO of 1.2
 1.2      0aabb31       833 ps      1.2 GHz grade, this note
 1.1      e7218bc       889 ps      1.125 GHz grade, the specification's limit

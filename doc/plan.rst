@@ -1088,3 +1088,18 @@ between them is short and the longest hop, out of ``u_load_far`` into the warp
 evaluator, keeps 107 ps; no hop comes near what it can carry at SS. The stall's
 fan-out keeps 97 ps (203 ps in release 1.2, whose warp evaluator reached further
 into the west arm), and the shear parameters 267 ps.
+
+Sign-off of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/gme_lc.toml`` gives SIGNOFF PASS on the 234.7 um layout, the rtl check
+included, in a plain run, with ``--record`` (which wrote the derivative's rows in
+``runs/signoff.csv``) and with ``--release`` (run 019_lc). ``make signoff`` from
+a clean checkout of commit 9a0aa48 runs release 1.2's, release 1.3.1's and the
+derivative's sign-offs with every own check of each (``make lc-signoff`` runs the
+derivative's: floorplan at the end with regions and feed points, SLVT, scan
+shift, equivalence, reset X, port skew, the sequencer's properties on the patched
+copy, the views with the abstract's read-back, the model check and the hand-off
+check, and the renamed views' check and read-back) and ended with no failure:
+release 1.2 SIGNOFF PASS, release 1.3.1 SIGNOFF OPEN on its 'tool:' row alone,
+release 2.0 SIGNOFF PASS (run 020_release).

@@ -1,6 +1,43 @@
 Brezno-GME releases
 ===================
 
+Release 2.0
+-----------
+
+Release 2.0 of Brezno-GME is commit 9a0aa48: a second hard macro, ``gme_lc``, for the
+encoder-core variant whose larger reference cache takes a notch of 0.50 W x 0.45 H of the bounding
+box. It is release 1.3's function (release 1.2's frozen RTL with the ``min_inliers`` patch of
+``eco/`` applied to a copy), laid out anew on a square box of 234.7 um (55,084 um2, the locked goal
+57,500) with the notch at x 117.35 to 234.7 and y 129.085 to 234.7 um, at 833 ps in ``func`` and
+4.0 ns in ``shift``, with release 1.2's ports, pin edges and order, port budgets, drivers, loads,
+constraints, scan and crossings (plan, Derivative of release 2.0). Every hand-off view names the cell
+``gme_lc`` (LEF macro, Liberty cell, GDS top structure, netlist module, constraints' design), so that
+one chip library holds it beside release 1.3.1's ``gme``; the views are committed in ``views/lc``
+(integration notes, Release 2.0).
+
+``signoff/gme_lc.toml`` gives **SIGNOFF PASS**, the rtl check included (run 019_lc), with setup
++37.7 ps at SS, hold +6.9 ps at FF, 52.6% utilization, 0% SLVT, 2.43% static IR drop and port
+registers within 10.7 ps of the mean clock arrival; ``signoff run signoff/gme_lc.toml --release``
+on the same tree gives SIGNOFF PASS, and ``--record`` wrote the derivative's rows in
+``runs/signoff.csv``. One ``make signoff`` from a clean checkout of the release commit (run
+020_release) ran the three configurations and every own check and ended with no failure: release 1.2
+SIGNOFF PASS, release 1.3.1 SIGNOFF OPEN on its 'tool:' row alone, release 2.0 SIGNOFF PASS.
+Releases 1.2 and 1.3.1 are unchanged (routed DEF MD5 35467e01453c and 238b91736e18).
+
+======================================  ==========================  ==========================
+Figure                                  Release 2.0 (run 019_lc)    Release 1.3 (run 016)
+======================================  ==========================  ==========================
+Box, notch                              234.7 um, 0.50 W x 0.45 H   222.75 um, 0.40 W x 0.35 H
+Setup slack, SS, func                   +37.7 ps                    +7.5 ps
+Hold slack, SS / TT / FF                +27.8 / +15.6 / +6.9 ps     +21.9 / +15.4 / +8.5 ps
+Synthesized cells, registers            75,193, 24,152              75,193, 24,152
+Placed cells                            81,186                      81,477
+Utilization                             52.6%                       52.8%
+Power at TT, workload, 833 ps           32.81 mW                    32.96 mW
+IR drop                                 2.43%                       1.37%
+Cycles a block (workload, ready low)    65.7, 65.7                  65.7, 65.7
+======================================  ==========================  ==========================
+
 Release 1.3.1
 -------------
 

@@ -90,9 +90,31 @@ before (OPEN, 28 detector registers, 652 s).
 Sign-off of the release layout (234.7 um)
 ------------------------------------------
 
-``make lc-signoff-run`` on the committed views (``signoff run signoff/gme_lc.toml``): 29 passed, rtl
-among them (7 of 7 items, 441 of 76,040 compare points resting on 20,000 random cycles); failed
-record alone, since the derivative had no rows in ``runs/signoff.csv`` yet. Figures:
+Three whole sign-offs ran on the release layout and the committed views, each in its own folder:
+
+=====================================================  ===============================================
+Run                                                    Verdict
+=====================================================  ===============================================
+``make lc-signoff-run``, plain sign-off                FAIL: 29 passed, record alone failed (no rows
+                                                       for the derivative in ``runs/signoff.csv`` yet)
+``signoff run signoff/gme_lc.toml --record``           SIGNOFF PASS, 29 passed (record not applicable
+                                                       while recording); wrote 16 rows for ``gme-lc``
+``signoff run signoff/gme_lc.toml --release``          SIGNOFF PASS, 30 passed, record 18 of 18
+=====================================================  ===============================================
+
+The rtl check passed 7 of 7 items in each, with 194, 194 and 196 of 76,040 compare points left to
+20,000 random cycles (441 in the scratch run try_234.7 above, which ran beside three others): how many
+points the check decides varies with the load on the machine, on one layout and one netlist.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 2414 s
+           note: static, with ideal supplies: VDD at the 21 points of power.sources; VSS at the 12 points of power.sources
+   PASS  rtl          7 of 7 items passed, 2766 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS gme-lc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Figures (the same in all three):
 
 ==========================================  ==================================
 Figure                                      Value
