@@ -58,11 +58,26 @@ SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SCRIPT) $(SYNTH_KEEP_LIST) $(SDC_FILES) $(SY
 $(SYNTH_DIR)/inputs.md5: $(SYNTH_INPUTS) FORCE
 	$(call content_stamp,$(SYNTH_INPUTS),top=$(TOP) H_LANES=$(H_LANES) threads=$(SYNTH_THREADS) by_module=$(SYNTH_BY_MODULE) $(SYNTH_SETTINGS))
 
+# A build whose synthesis inputs may be another build's (SYNTH_REUSE_DIR) takes that build's results when
+# the two stamps are byte-identical and the other netlist was made after its stamp; else it synthesizes.
+SYNTH_REUSE_DIR ?=
+SYNTH_REUSABLE   = [ -n '$(SYNTH_REUSE_DIR)' ] && cmp -s $(SYNTH_DIR)/inputs.md5 $(SYNTH_REUSE_DIR)/inputs.md5 \
+                   && [ $(SYNTH_REUSE_DIR)/$(TOP).v -nt $(SYNTH_REUSE_DIR)/inputs.md5 ]
+
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
-	SYNTH_TOP=$(TOP) H_LANES=$(H_LANES) SYNTH_OUT_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$@ SYNTH_BY_MODULE=$(SYNTH_BY_MODULE) \
-	SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_RTL="$(RTL_FILES)" \
-	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(SYNTH_LEFS)" $(SYNTH_SETTINGS) \
-	$(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@if $(SYNTH_REUSABLE); then \
+	  echo "synthesis: the inputs equal those of $(SYNTH_REUSE_DIR), whose results are taken"; \
+	  for entry in $(SYNTH_REUSE_DIR)/*; do \
+	    name=$$(basename $$entry); [ $$name = inputs.md5 ] && continue; \
+	    rm -rf $(SYNTH_DIR)/$$name; cp -r $$entry $(SYNTH_DIR)/$$name; \
+	  done; \
+	  cmp $(SYNTH_REUSE_DIR)/$(TOP).v $@ && touch $@; \
+	else \
+	  SYNTH_TOP=$(TOP) H_LANES=$(H_LANES) SYNTH_OUT_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$@ SYNTH_BY_MODULE=$(SYNTH_BY_MODULE) \
+	  SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_RTL="$(RTL_FILES)" \
+	  SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(SYNTH_LEFS)" $(SYNTH_SETTINGS) \
+	  $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(SYNTH_DIR)/synth.log; \
+	fi
 	@cat $(SYNTH_DIR)/$(TOP).stats
 
 # Cells and registers by unit, from a build that keeps the modules for counting only
@@ -154,16 +169,19 @@ early: $(EARLY_INPUT) $(MACRO_LIBS)
 # of its own, so that make -n prints it rather than running it.
 PROJECT_CHECKS  ?= check-floorplan-final vt-share eqcheck scan-sim xsim port-skew formal views
 # The other releases, each with its own sign-off and checks: the ECO of release 1.3 on this layout
-# (flow/eco.mk) and the large-cache derivative of release 2.0 (flow/lc.mk)
-RELEASE_STAGES  ?= eco-signoff lc-signoff
-RELEASE_LOGS    ?= $(ECO_SIGNOFF_LOG) $(LC_SIGNOFF_LOG)
+# (flow/eco.mk), the large-cache derivative of release 2.0 (flow/lc.mk) and release 1.4 (flow/r14.mk)
+RELEASE_STAGES  ?= eco-signoff lc-signoff r14-signoff
+RELEASE_LOGS    ?= $(ECO_SIGNOFF_LOG) $(LC_SIGNOFF_LOG) $(R14_SIGNOFF_LOG)
 SIGNOFF_FAILED  := $(LAYOUT_DIR)/signoff.failed
 SIGNOFF_LOG     := $(LAYOUT_DIR)/signoff.log
 # --record writes the run's main figures into runs/signoff.csv, which later runs are held to
 SIGNOFF_FLAGS   ?=
 
+# A layout held to another's by sign-off's [frozen] table first checks that start (SIGNOFF_START)
+SIGNOFF_START   ?=
+
 signoff-run: $(SYNTH_NETLIST) $(MACRO_LIBS) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
-  $(SIGNOFF_VIEWS)
+  $(SIGNOFF_VIEWS) $(SIGNOFF_START)
 	@rm -f $(SIGNOFF_FAILED) $(SIGNOFF_LOG)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG) || touch $(SIGNOFF_FAILED)
 
@@ -210,3 +228,5 @@ include flow/eco.mk
 include tools/eco_compare.mk
 # LARGE-CACHE DERIVATIVE
 include flow/lc.mk
+# RELEASE 1.4
+include flow/r14.mk

@@ -171,8 +171,11 @@ check-floorplan: $(LAYOUT_DIR)/3_place.def
 	$(FLOORPLAN_CHECK) --def $<
 	$(if $(REGION_CHECK),$(REGION_CHECK) --def $< --out $(LAYOUT_DIR)/regions_place.rpt)
 
+# A layout on a fixed outline also holds utilization's lower end at the end (FLOORPLAN_FINAL_ARGS).
+FLOORPLAN_FINAL_ARGS ?=
+
 check-floorplan-final: $(LAYOUT_DIR)/final.def
-	$(FLOORPLAN_CHECK) --def $<
+	$(FLOORPLAN_CHECK) $(FLOORPLAN_FINAL_ARGS) --def $<
 	$(if $(REGION_CHECK),$(REGION_CHECK) --def $< --out $(LAYOUT_DIR)/regions_final.rpt)
 
 layout-force:

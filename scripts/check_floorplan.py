@@ -372,6 +372,8 @@ def main():
     parser.add_argument("--settings", nargs="+", required=True,
                         help="the layout settings (flow/flow.mk), a derivative's own first")
     parser.add_argument("--max-utilization", type=float, required=True, help="bound on utilization in percent")
+    parser.add_argument("--min-utilization", type=float,
+                        help="lower bound on utilization in percent, for a layout whose outline is fixed")
     parser.add_argument("--notch", type=float, nargs=2, default=(0.40, 0.35), metavar=("WIDTH", "HEIGHT"),
                         help="notch as shares of the bounding box")
     parser.add_argument("--halo", type=float, default=2.0, help="macro halo in um")
@@ -452,9 +454,15 @@ def run_checks(report, options, layers, sites, macros, design, settings):
     utilization = 100.0 * cell_area / free_area
     problems = []
     if utilization > options.max_utilization:
-        problems.append("%.1f%% is over the bound of %.1f%%" % (utilization, options.max_utilization))
-    report.result("utilization", problems, "%.1f%% (cells and taps %.0f um2 over %.0f um2: the L less macros, halos and notch; bound %.1f%%)" % (
-        utilization, cell_area, free_area, options.max_utilization))
+        problems.append("%.2f%% is over the bound of %.1f%%" % (utilization, options.max_utilization))
+    if options.min_utilization is not None and utilization < options.min_utilization:
+        problems.append("%.2f%% is under the lower bound of %.1f%%" % (utilization, options.min_utilization))
+    if options.min_utilization is None:
+        bounds = "bound %.1f%%" % options.max_utilization
+    else:
+        bounds = "band %.1f to %.1f%%" % (options.min_utilization, options.max_utilization)
+    report.result("utilization", problems, "%.2f%% (cells and taps %.0f um2 over %.0f um2: the L less macros, halos and notch; %s)" % (
+        utilization, cell_area, free_area, bounds))
 
     # Nothing in the notch
     problems = []

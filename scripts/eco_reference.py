@@ -64,6 +64,7 @@ def main():
     parser.add_argument("--sdc", nargs="+", required=True, help="the written constraints, rewritten in place")
     parser.add_argument("--tolerance", type=float, required=True, help="ps")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--label", default="eco-reference", help="name that the messages begin with")
     options = parser.parse_args()
 
     try:
@@ -99,7 +100,7 @@ def main():
             written[path] = (found.pop(), text)
         former = sorted({pin for pin, _ in written.values()})
     except (CheckError, OSError) as error:
-        print("eco-reference: FAIL: %s" % error, file=sys.stderr)
+        print("%s: FAIL: %s" % (options.label, error), file=sys.stderr)
         return 1
 
     # The register of the session with both corners loaded gives way to the chosen one. A file that
@@ -140,8 +141,8 @@ def main():
     lines = ["Port budget reference of the hand-off constraints", "=" * 49, ""] + textwrap.wrap(text, 100)
     lines += ["", rule, "  ".join(word.ljust(width) for word, width in zip(header, widths)).rstrip(), rule]
     lines += ["  ".join(word.ljust(width) for word, width in zip(row, widths)).rstrip() for row in rows]
-    lines += [rule, "", "eco-reference: %s, worst error %.2f ps (within %.2f), written into %s"
-              % (chosen, worst, options.tolerance, ", ".join(options.sdc))]
+    lines += [rule, "", "%s: %s, worst error %.2f ps (within %.2f), written into %s"
+              % (options.label, chosen, worst, options.tolerance, ", ".join(options.sdc))]
     with open(options.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(lines[-1])
