@@ -41,7 +41,7 @@ FLOORPLAN_FINAL_ARGS  := --min-utilization 52.5
 # Release 1.4's own checks: the frozen design's, with the patched copy's proof, the abstract and models
 # held to release 1.2's committed views, and the clock's insertion delay held to release 1.2's.
 PROJECT_CHECKS := check-floorplan-final vt-share eqcheck scan-sim xsim port-skew eco-formal views abstract-check \
-                  insertion-check
+                  insertion-check insertion-check-try
 RELEASE_STAGES :=
 RELEASE_LOGS   :=
 # Sign-off's [frozen] start, release 1.2's routed DEF, is made and its MD5 checked first (flow/r14.mk)

@@ -15,6 +15,22 @@ gme,setup_slack_ns,0.020953
 gme,synth_cells,75281
 gme,timed_endpoints,100906
 gme,wire_length_um,570466
+gme-14,bench_backpressure_block_cycles,65.7
+gme-14,bench_block_cycles,65.7
+gme-14,bench_one_model_block_cycles,67.5
+gme-14,cell_area_um2,14920
+gme-14,core_area_um2,48659.9
+gme-14,die_area_um2,49617.6
+gme-14,excepted_endpoints,4
+gme-14,exceptions,4
+gme-14,hold_slack_ns,0.008156
+gme-14,max_delays_ns,0.833
+gme-14,period_ns,0.833
+gme-14,power_mw,33.0018
+gme-14,setup_slack_ns,0.028222
+gme-14,synth_cells,75193
+gme-14,timed_endpoints,100954
+gme-14,wire_length_um,574189
 gme-eco,bench_backpressure_block_cycles,65.7
 gme-eco,bench_block_cycles,65.7
 gme-eco,bench_one_model_block_cycles,67.5
