@@ -37,11 +37,12 @@ all: synth
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the sums of its inputs change, so edits that leave the content alone
-# (checkouts, touches) rebuild nothing.
+# (checkouts, touches) rebuild nothing. Each make writes its own temporary file and renames it into place,
+# so that two makes stamping the same inputs side by side (as CI's derivative and release 1.4 do for the
+# patched sources) never remove each other's file.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { md5sum $(1); echo '$(2)'; } > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # SRAM VIEWS
