@@ -310,3 +310,81 @@ Findings of the review of the plan of the release 2.0 derivative (plan, Derivati
      - the floorplan check's ``sources`` item on the derivative, seen to fail on a
        point in the notch and on one off its strap (``make lc-feed-points-try``, in
        CI); sign-off's ``ir`` on the new list, run 019_lc
+
+Release 1.4 review
+------------------
+
+Findings of the review of the plan of release 1.4, release 1.3's function on release 1.2's outline
+(plan, Re-implementation of the standard macro (release 1.4)).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The chip's tree is balanced to release 1.2's mean insertion delay (296.7 ps
+       at SS, 178.4 ps at FF). The same scripts on the same outline gave 272.5 and
+       167.3 ps in release 1.1, so a tree built anew can move about 11 ps at FF,
+       more than the 7 to 9 ps of FF hold that every release has had; after the
+       views are swapped the interface paths would miss hold until the chip's tree
+       is rebalanced.
+     - high
+     - Release 1.4's mean insertion within 10 ps at SS and 5 ps at FF of release
+       1.2's, set at the tree's root and trunk if needed; a figure outside is
+       listed and the integration notes say the top must rebalance.
+     - ``make r14-insertion-check`` (the port-skew script on sign-off's
+       parasitics, which gives release 1.2's figures again): 288.7 ps at SS
+       (-8.0) and 179.6 ps at FF (+1.2), inside, so neither root nor trunk was
+       changed; ``make r14-insertion-check-try`` sees it fail against release
+       1.1's figures; run 021_r14
+   * - P2
+     - Sign-off has no abstract check for a block, so nothing compared release
+       1.4's LEF or Liberty pins with the views that the chip already uses; and
+       ``[frozen]`` reads release 1.2's routed DEF, which a variant build does
+       not make and nothing checked, so a fresh checkout would fail ``frozen``
+       and a changed shared script could move both sides of the comparison.
+     - high
+     - Make builds release 1.2's routed DEF and checks its MD5 before release
+       1.4's sign-off (``start-check``); an own check holds release 1.4's LEF
+       (size, class, site, pins) and the Liberty pin and bus lists to release
+       1.2's committed views (``make r14-abstract-check``).
+     - ``frozen`` passing (8 of 8 items) in release 1.4's sign-off, run 021_r14,
+       and in the clean run 022_release; ``make abstract-check-try`` in CI, which
+       sees the check fail on a copy with one signal pin moved and on a model with
+       one pin renamed
+   * - P3
+     - Of five layouts of this netlist, one fell back in the rtl check (run
+       019_lc, 234.5 um), and release 1.4 exists only to be signed off.
+     - medium
+     - Release 1.4's first layout is run e of run 018_release, which laid these
+       sources out with this flow on this outline and passed; a fallback on the
+       layout chosen for the design's reasons would be listed as in release
+       1.3.1, with no layout or setting changed to get past the check.
+     - the first layout is byte-identical to run e's at every stage (final DEF
+       MD5 bbc9b5c649fa), and the rtl check passes on it (7 of 7 items) in
+       release 1.4's sign-off, run 021_r14
+   * - P4
+     - Release 2.0's four layouts of this netlist routed to 14,972 to 15,108 um2,
+       52.4 to 52.9% of this outline's free area, and the floorplan check tested
+       only the upper bound, so 52.45% would have passed unseen.
+     - medium
+     - Release 1.4's floorplan check holds both ends of 52.5 to 53.5% at the end;
+       the outline is the slot's and no cell is added or removed to move the
+       figure, so a figure below would be listed with its cause.
+     - ``make r14-check-floorplan-final``: 52.74%; ``make r14-utilization-try``
+       in CI sees the final check fail on the placed figure (51.43%), below the
+       band
+   * - P5
+     - CI took 9 minutes with release 1.2's and 1.3's steps and 16 with release
+       2.0's; release 1.4's placement, floorplan check and early sign-off would
+       add about 5 more.
+     - low
+     - Release 1.4 takes the derivative's synthesized netlist where the two
+       synthesis stamps are byte-identical, and its placement steps run beside
+       the derivative's.
+     - CI's time on the release commit (run 022_release)

@@ -455,3 +455,51 @@ picks was not needed: the constraints read every worst slack within 0.25 ps of
 sign-off's in both modes at SS and FF, run 019_lc). Setup at SS in ``func`` is
 +37.7 ps and hold at FF +6.9 ps in sign-off; port registers lie within 9.7 ps
 (SS) and 8.0 ps (FF) of the tree's mean arrival.
+
+Release 1.4: release 1.3's function in release 1.2's slot
+---------------------------------------------------------
+
+Release 1.4 replaces release 1.2's macro in the standard cores' slot. It carries
+release 1.3's function (release 1.2's RTL with the ``min_inliers`` field, as
+release 1.3.1 and release 2.0) in a new layout of release 1.2's footprint, and it
+is signed off, which release 1.3.1 is not. The cell is ``gme`` in every view: the
+integrator swaps the views in ``views/r14`` (``gme.lef``, ``gme_ss.lib``,
+``gme_ff.lib``, ``gme_func.sdc``, ``gme_shift.sdc``) and the GDS, netlist and
+parasitics that ``make r14-views`` writes into ``build/r14/views``, and keeps the
+slot.
+
+What does not change for the integrator:
+
+- Outline, notch, pins and supply: the 222.75 um box with the 0.40 W x 0.35 H
+  notch, every pin's name, direction, use, layer and shape, the pins' order on
+  each edge, and the ``VDD`` and ``VSS`` straps on M8 and M9 with their vias are
+  release 1.2's. Sign-off's ``frozen`` check holds them against release 1.2's
+  routed DEF, and ``make r14-abstract-check`` holds the abstract and both
+  models' pins and buses to release 1.2's committed views (plan, Footprint and
+  the frozen keys).
+- Function, ports, port budgets, drivers and loads, the grade (833 ps in
+  ``func``, scan shift at 4.0 ns), cycles at every port, reset, scan (16
+  chains) and the feed points that the grid was judged with (21 VDD, 14 VSS).
+
+What changes:
+
+- The configuration word's ``min_inliers`` field (release 1.3; interface notes).
+  Firmware that leaves it at 0 keeps release 1.2's behaviour.
+- The abstract's obstructions, the timing models' arcs and the parasitics are
+  the new layout's; the top's timing must be run again with the new views.
+- The mean register insertion delay is 288.7 ps at SS and 179.6 ps at FF
+  (sign-off's figures, and the port-skew script's on sign-off's parasitics),
+  against release 1.2's 296.7 and 178.4 ps: 8.0 ps earlier at SS and 1.2 ps later
+  at FF, inside the 10 ps and 5 ps that the plan allows, so the top's tree,
+  balanced to release 1.2, need not be rebalanced. Interface paths see the
+  difference: at SS the macro's registers clock 8.0 ps earlier than the top
+  expects, so the top's paths into the macro lose up to 8 ps of setup and its
+  paths out of the macro up to 8 ps of hold at SS; at FF the shift is 1.2 ps.
+  The top should re-time its interface with the new views in any case.
+- Setup at SS in ``func`` is +28.2 ps and hold at FF +8.2 ps in sign-off (run
+  021_r14); port registers lie within 10.7 ps of the tree's mean arrival. The
+  port budgets in the hand-off constraints count from
+  ``u_output.m_axis_tdata[11]``, the register nearest sign-off's picks of this
+  layout at SS and at FF (``flow/references_14.txt``).
+- Static IR drop with the same feed points is 1.39% (VSS) and 1.19% (VDD) at
+  TT, and power on the workload at TT 33.00 mW at 833 ps.

@@ -1103,3 +1103,171 @@ copy, the views with the abstract's read-back, the model check and the hand-off
 check, and the renamed views' check and read-back) and ended with no failure:
 release 1.2 SIGNOFF PASS, release 1.3.1 SIGNOFF OPEN on its 'tool:' row alone,
 release 2.0 SIGNOFF PASS (run 020_release).
+
+Re-implementation of the standard macro (release 1.4)
+-----------------------------------------------------
+
+Release 1.3.1 is the standard cores' only macro with release 1.3's function,
+and its sign-off stays OPEN on the rtl check's 'tool:' row; release 2.0 signs
+that function off for the large-cache cores alone. Release 1.4 lays release
+1.3's sources out anew on release 1.2's outline, as a replacement for release
+1.2's macro in the standard cores, and signs it off. It is a new implementation
+of every layer, not an ECO: the footprint, the pins, the supply connection and
+the clock's insertion delay stay as release 1.2 has them, and the cell keeps the
+name ``gme`` in every view (one macro in a new version). Sources and
+``design.json`` are the copy that ``make eco-src`` writes; no RTL was edited.
+The settings are in ``flow/variant_14.mk`` (``make r14-TARGET`` makes any target
+with them, in ``build/r14``), the configuration is ``signoff/gme_14.toml`` with
+the locked ``gme`` limits, and the views are committed in ``views/r14``. Release
+1.2's outline, ``flow/plan_gme.tcl``, pin plan, grid, feed points, clock-tree and
+scan scripts are used unchanged; releases 1.2, 1.3.1 and 2.0 come out byte for
+byte (routed DEF MD5 35467e01453c, 238b91736e18 and 93bebac89614).
+
+Synthesis is the derivative's: both read the same sources with the same
+settings, and nothing of the outline, so their synthesis stamps are byte for
+byte equal, and release 1.4 takes the derivative's results where they are
+(``SYNTH_REUSE_DIR``); with any other input it would synthesize on its own.
+
+The first layout (run 021_r14) is run e of run 018_release: the same netlist,
+flow and outline give the same database at every stage (final DEF MD5
+bbc9b5c649fa). Their stage stamps differ only in the netlist's folder and in the
+plan's move to ``flow/plan_gme.tcl``, which left every DEF as it was. The layout
+met every target on that first run, so no setting was changed and no second
+layout was made.
+
+Footprint and the frozen keys
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The integrator swaps the views and keeps the slot, so ports, pin shapes, pin
+order, outline and the supply grid on M8 and M9 that meets the chip's must equal
+release 1.2's. Sign-off's ``[frozen]`` table holds them against release 1.2's
+routed DEF. Two scratch runs of ``--only frozen`` (run 021_r14), each with its
+own output folder, decided the keys: one with the kept keys alone (8 of 8 items
+pass), one with every key and every layer (8 of 26 pass).
+
+==================  =========================================  ===========================================
+Key                 What it holds                              In release 1.4
+==================  =========================================  ===========================================
+``ports``           the ports of the design                    kept: 0 changes
+``pins``            the pins' shapes                           kept: 0 changes
+``pin_order``       each pin's edge and the order along it     kept: 0 changes
+``outline``         the die and core                           kept: 0 changes
+M8, M9, V7, V8      the top straps and their vias to M7 and    kept: 0 changes; they meet the chip's grid
+                    between M8 and M9
+``netlist``         every cell and connection                  free: 83,784 changes (a new synthesis)
+``logic``           registers' names and the logic between     free: 23,152 changes
+``placement``       no start cell moved or removed             free: 81,061 changes
+``clock_tree``      the tree's cells, places and sinks         free: 13,815 changes (built anew)
+``base_layers``     the same cells, fill too, in their places  free: 915,331 changes
+M1 to M7, V1 to V6  signal wires, the M5 and M6 straps and     free: 2,146 (M7) to 88,667 (M2) changes;
+                    their vias                                 the straps are release 1.2's, but they share
+                                                               their layers with the new signal wires
+==================  =========================================  ===========================================
+
+The start must be the signed-off layout. Before release 1.4's sign-off, make
+builds release 1.2's routed DEF with the frozen design's own settings and checks
+its MD5 (``start-check``, as the ECO's first stage does), so a changed shared
+script can't move both sides of the comparison unseen. Sign-off has no abstract
+check for a block, so ``make r14-abstract-check`` holds release 1.4's LEF (size,
+class, origin, site, symmetry, every pin's name, direction, use, layer and
+shapes) and both Liberty models' pins, buses and bus types to release 1.2's
+committed ``views/`` (``scripts/check_abstract.py``); the obstructions, timing
+and capacitances are the new layout's. ``make abstract-check-try``, in CI, sees
+the check pass on release 1.4's committed views and fail on a copy with
+``rst_n`` moved 0.576 um along its edge and on a model with that pin renamed.
+
+Size
+~~~~
+
+The outline is the slot's. Release 1.3's netlist routed here to 15,063 um2 of
+cells with taps and ties, 52.74% of the 28,559 um2 that macros, halos and the
+notch leave (floorplan check at the end), inside the band of 52.5 to 53.5%.
+Release 1.4's floorplan check holds both ends of the band at the end and the
+upper end at placement (51.43% there, before the tree and repair);
+``make r14-utilization-try``, in CI, sees the final check fail on the placed
+figure, below the band. No cell was added or removed to move the figure.
+
+Clock
+~~~~~
+
+The chip's tree is balanced to release 1.2's mean register insertion delay,
+296.7 ps at SS and 178.4 ps at FF. The port-skew script gives those figures
+again on release 1.2's layout when it reads sign-off's parasitics of each corner,
+so ``make r14-insertion-check`` measures release 1.4 the same way and holds it
+within 10 ps at SS and 5 ps at FF. The tree, built anew by the same scripts with
+the root at the pin and the trunk along the south arm, gives 288.7 ps at SS
+(-8.0 ps) and 179.6 ps at FF (+1.2 ps); both lie inside, so neither root nor
+trunk was changed. ``make r14-insertion-check-try`` sees the check fail against
+release 1.1's figures (272.5 and 167.3 ps), which an earlier tree of the same
+scripts gave on this outline. The SS figure is 2 ps from its bound; at FF,
+where the interface's hold is tight, the chip's balance moves by 1.2 ps.
+
+Timing at 833 ps
+~~~~~~~~~~~~~~~~
+
+The flow met setup at 833 ps on the first layout with LVT and RVT sizing alone
+(+21.5 ps in its own timer after routing); sign-off reads +28.2 ps at SS in
+``func`` and +8.2 ps of hold at FF (run 021_r14). ``make r14-timing-classes
+PATHS_WINDOW=400`` times the routed layout with sign-off's SS parasitics and
+sorts every endpoint within 400 ps of failing into the classes of release 1.2's
+table, with the load stream's hops split out:
+
+======================================  ======  =======  =====================  ==================================================
+Class                                   Ends    Worst    Worst path: cell,      Worst path
+                                        <400    (ps)     wire, skew (ps)
+======================================  ======  =======  =====================  ==================================================
+Fitter multiplier and accumulator       264     +28.2    732.7, 9.7, -7.2       ``u_mac.half_b2[8]`` to ``u_mac.prod_mid3[21]``
+Fitter divider, scorer and control      1,493   +33.8    735.3, 5.1, -6.0       ``u_scorer.u3[1]`` to ``u_scorer.term_low[4][12]``
+Warp lanes' multiply-add trees          2,960   +39.6    715.8, 12.7, -8.4      vertical lane 0, tap 3 to ``part_q[12]``
+Others (detector and the rest)          3,817   +54.9    713.2, 1.8, -6.1       ``u_fast.excess[6][1]`` to ``u_fast.part[1][8]``
+Port paths                              643     +69.8    161.5, 17.9, -         ``m_axis_tready`` to ``u_output.rd_ptr``
+Warp control, fetch and load            3,832   +79.3    674.7, 7.7, -21.1      ``u_setup.mul_b[1][2]`` to ``u_setup.acc_sum[21]``
+Load stream: within a stage             502     +110.9   553.9, 31.5, -61.6     inside ``u_load_near`` to a warp clock gate
+Registered output ready, stall fan-out  298     +128.0   617.2, 12.1, -24.1     ``u_out.stall`` to ``u_out.gain[1][45]``
+Load stream: out of ``u_load_far``      23      +146.9   532.2, 9.6, -60.4      ``u_load_far.main_valid`` to a warp clock gate
+Shear-parameter broadcast               59      +271.8   498.8, 5.1, -7.3       ``u_seq.bc_alpha[11]`` to ``u_hgroup.model_sum[65]``
+Load stream: into ``u_load_near``       2       +309.2   447.0, 5.3, -28.4      ``u_frontend.status_valid`` to ``u_load_near``
+Load stream: ``u_load_near`` to         0       >400     -                      -
+``u_load_far``
+SRAM reads                              0       >400     -                      -
+======================================  ======  =======  =====================  ==================================================
+
+Every class is set by cell delay; wires take at most 2% of a worst register
+path's data delay (10% on the port path). The fitter's arithmetic is the
+critical class, as in release 1.2 (+21.0 ps there); the warp evaluator's control
+keeps 79 ps and the stall's fan-out 128 ps.
+
+Comparison with release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both carry release 1.3's function on release 1.2's outline; release 1.3.1 is
+the ECO on release 1.2's routed database, release 1.4 a new layout (sign-off
+figures of runs 016_eco and 021_r14):
+
+==============================  ==========================================  ==========================================
+Figure                          Release 1.3.1 (ECO)                         Release 1.4 (new layout)
+==============================  ==========================================  ==========================================
+Worst setup, SS, ``func``       +7.5 ps, ``u_fitter.state[3]`` to           +28.2 ps, ``u_mac.half_b2[8]`` to
+                                ``u_solver.uop[1]`` (release 1.2's path,    ``u_mac.prod_mid3[21]`` (the fitter's
+                                whose decode now also feeds the new logic)  multiplier, as in release 1.2)
+Hold at FF                      +8.5 ps                                     +8.2 ps
+Static IR drop (worst rail)     1.37% (VSS)                                 1.39% (VSS), 1.19% (VDD)
+Placed cells                    81,477                                      81,649
+Mean insertion, SS / FF         296.7 / 178.4 ps (release 1.2's tree)       288.7 / 179.6 ps
+rtl check                       falls back (open, 'tool:')                  7 of 7 items
+==============================  ==========================================  ==========================================
+
+Sign-off of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/gme_14.toml`` gives SIGNOFF PASS on the layout, with ``frozen``
+applicable and passing and the rtl check included (7 of 7 items, as run e), in
+a run with ``--record`` and in one with ``--release`` (run 021_r14). Its own
+checks (``make r14-signoff``): the floorplan check at the end with the band, SLVT,
+scan chains and shift, equivalence with the patched RTL, reset X, port skew, the
+sequencer's properties on the patched copy, the views with the abstract's
+read-back, the model check and the hand-off check, the abstract and models
+against release 1.2's, and the insertion delay. The hand-off constraints count
+the port budgets from the register nearest sign-off's picks of this layout at SS
+and FF (``flow/references_14.txt``, written by ``make r14-signoff-references``
+from sign-off's effective constraints), as release 1.3.1's do for the ECO.

@@ -1,6 +1,42 @@
 Brezno-GME releases
 ===================
 
+Release 1.4
+-----------
+
+Release 1.4 of Brezno-GME is the commit that follows e43c746 with its records: release 1.3's function (release 1.2's frozen RTL
+with the ``min_inliers`` patch of ``eco/`` applied to a copy) laid out anew on release 1.2's outline,
+macro plan, pin plan, grid and feed points at 833 ps, as the standard cores' replacement for release
+1.2's macro in the same slot (plan, Re-implementation of the standard macro (release 1.4)). The cell
+is ``gme`` in every view; the views are committed in ``views/r14`` (integration notes, Release 1.4).
+Its first layout is run e of run 018_release, byte for byte (DEF MD5 bbc9b5c649fa), and it met every
+target, so no setting was changed.
+
+``signoff/gme_14.toml`` gives **SIGNOFF PASS** with ``frozen`` applicable and passing (ports, pins,
+pin order, outline and the M8 and M9 grid equal release 1.2's routed DEF) and the rtl check included
+(7 of 7 items), in a run with ``--record`` and in one with ``--release`` (run 021_r14): setup +28.2
+ps at SS, hold +8.2 ps at FF, 52.74% utilization, 0% SLVT, 1.39% static IR drop, port registers within
+10.7 ps of the mean clock arrival, and a mean insertion delay of 288.7 ps at SS and 179.6 ps at FF
+against release 1.2's 296.7 and 178.4 ps. Its abstract and models give release 1.2's pins and buses.
+Releases 1.2, 1.3.1 and 2.0 are unchanged (routed DEF MD5 35467e01453c, 238b91736e18 and
+93bebac89614).
+
+======================================  ==========================  ==========================
+Figure                                  Release 1.4 (run 021_r14)   Release 1.3.1 (run 016_eco)
+======================================  ==========================  ==========================
+Layout                                  new, release 1.2's slot     ECO on release 1.2's layout
+Setup slack, SS, func                   +28.2 ps                    +7.5 ps
+Hold slack, SS / TT / FF                +27.9 / +15.4 / +8.2 ps     +21.9 / +15.4 / +8.5 ps
+Synthesized cells, registers            75,193, 24,152              75,193, 24,152
+Placed cells                            81,649                      81,477
+Utilization                             52.74%                      52.8%
+Power at TT, workload, 833 ps           33.00 mW                    32.96 mW
+IR drop                                 1.39%                       1.37%
+Mean insertion, SS / FF                 288.7 / 179.6 ps            296.7 / 178.4 ps
+rtl check                               7 of 7 items                open, 'tool:'
+Cycles a block (workload, ready low)    65.7, 65.7                  65.7, 65.7
+======================================  ==========================  ==========================
+
 Release 2.0
 -----------
 
@@ -254,3 +290,174 @@ This synthesizes the RTL, runs every layout stage to the merged GDS, writes the
 views, runs the whole sign-off and then the project's own checks
 (26.5 minutes on 8 threads for 1.0). ``make test`` runs the sign-off of sources,
 bench, coverage and mutants alone.
+
+Pictures of the other layouts
+-----------------------------
+
+.. image:: layout_lc.png
+   :alt: Floorplan of the derivative's routed layout
+
+``make doc/layout_lc.png`` draws release 2.0's routed DEF, the derivative ``gme_lc`` (234.7 x 234.7
+um box, notch 0.50 W x 0.45 H; runs 019_lc and 020_release): the six SRAMs by instance name, the
+standard cells coloured by unit and the ports, without routing. The cell name in its title is the
+layout's, ``gme``, under which sign-off reads it (the hand-off views are renamed ``gme_lc``).
+
+.. image:: layout.png
+   :alt: Floorplan of release 1.2's routed layout
+
+``make doc/layout.png`` draws release 1.2's routed DEF (run 015_release) in the same way: the
+signed-off layout on which release 1.3 was made as an ECO, and the footprint that release 1.4 keeps.
+
+.. image:: eco_layout.png
+   :alt: The ECO's routed layout with its changes marked
+
+``make doc/eco_layout.png`` draws the ECO's routed layout (release 1.3.1, run 016_eco) and marks the
+cells that differ from release 1.2's: the 12 new bank registers, the 122 other added cells and the 21
+removed ones in the fitter's control, and the 19 cells that repair swapped to LVT, with the rerouted
+wires and an enlarged panel of the changed area (plan, Where the change went).
+
+Open items and weaknesses
+-------------------------
+
+Every release's open items and the weaknesses found by probes, reviews or reasoning, in full (the
+README gives one line each).
+
+- Release 1.4's mean insertion delay at SS is 288.7 ps, 8.0 ps under release 1.2's 296.7 ps and 2 ps
+  inside the plan's bound; a top balanced to release 1.2 sees its interface paths at SS shifted by
+  that much (integration notes, Release 1.4). At FF the shift is 1.2 ps.
+- Release 1.4's rtl check passes on its layout, which is run e's; run 019_lc saw the check fall back on
+  one of five layouts of the same netlist, so a new layout of release 1.4 must pass it again.
+- Release 1.4's hand-off constraints name the register nearest sign-off's picks of its layout
+  (``flow/references_14.txt``); a layout in which sign-off picked other registers would need that file
+  renewed (``make r14-signoff-references``), and the hand-off check shows it.
+- Release 1.4's abstract check compares the abstract's pins and the models' pins and buses with
+  release 1.2's; the models' arcs and the abstract's obstructions are new, and the top must re-time
+  its interface with the new views.
+- Release 2.0's units are placed by global placement from the macros, pins and data flow, without
+  regions. The detector keeps 58% of its cells in the north band and 42% beside ``u_lb``; the north band
+  is 49.8% full against the plan's estimate of about 60%, the south arm's west part 53.9% against about
+  42% (routed layout; plan, Regions). The region table gives a cell without a unit name the unit of most
+  of its neighbours, so the split by unit is an estimate; the fills by region are exact.
+- Release 2.0's static IR drop is 2.43% on VSS, nearer the 3% bar than release 1.2's 1.37%: the notch
+  leaves 12 VSS feed points (14 in release 1.2).
+- Release 2.0's rtl check passes on its layout, but run 019_lc saw the same check fall back on the
+  234.5 um layout of the same netlist; a new layout of the derivative must be checked again.
+- The derivative's hand-off views are renamed after sign-off, which reads the layout as ``gme``; that
+  they equal what sign-off judged rests on the rename check (each view differs by the name alone).
+- Release 1.3.1's rtl check (open, 'tool:' in ``signoff/pending``; run 018_release). The ECO's worst setup path is release
+  1.2's own ``u_fitter.state[3]`` to ``u_fitter.u_solver.uop[1]``, whose state decode now also feeds the
+  new logic: +7.5 ps against +21.0 ps in release 1.2. All 12 new registers sit in scan chain 7, now
+  1,521 flops against 1,508 or 1,509 in the other chains.
+- The ECO's pairs of equal nets and its repair points rest on SAT proofs within a conflict budget (an
+  undecided proof drops the pair), checked as a whole by sign-off's equiv and by ``make eco-eqcheck``.
+  The field's own lines drew no mutant; scratch variants of the patched RTL (an off-by-one compare,
+  each bit stuck, no clamp) were each seen to fail the ``min_inliers`` run once (``eco/README.rst``).
+- The SRAMs have only a typical timing view (derated by 10% at every corner) and placeholder power,
+  replaced by the specified figures (14.55 mW of the 32.96 mW). SRAM paths, power, IR drop and the
+  timing models carry that estimate.
+- The rtl check proves all but 200 of 76,004 compare points (the fitter scorer's products); those
+  rest on 20,000 random cycles, and ``make eqcheck`` proves the whole final netlist equal to the RTL.
+- Four mutants survive within the bars. Mutant 95 (the ``S_GEO_CLIP`` reload of ``row_last`` ignoring
+  the stall) is proved unobservable by ``make formal``. Mutant 108 (the transpose-buffer gate ignoring
+  the stall) rests on a written argument (run 010_backpressure). Mutants 19 (``u_lb.read_qq`` stuck at
+  1) and 28 (the detector's slot 5 lookup) rest on an argument (run 009_mutant_survivors).
+- The RTL changes of 1.1 rest on reasoning and on a per-cycle comparison of every output with 1.0 on
+  every bench run (run 012_recovery), not on a formal proof. Release 1.2 changes no RTL. Release
+  1.3's RTL matches release 1.2's cycle for cycle on every output of the ten existing bench runs with
+  ``min_inliers`` at 0 to 3 (``make eco-compare``), in the simulator's four-state mode, not in Verilator.
+- The stall sweep reaches 11 of the warp sequencer's 20 states, not every cycle of a block's
+  schedule, because a stall can only begin when a result enters the evaluator's buffer.
+- The frame rate counts the largest fitter start-up that the bench measured (47,041 cycles); the
+  fitter's worst case over every configuration was not measured.
+- The models leave out the ``rst_n`` exceptions, and their clock-to-output arcs carry no derate; the
+  top must constrain ``rst_n`` and derate the macro as the integration notes say. The hand-off check
+  compares worst slacks only, and its hold at SS comes 0.87 ps short of sign-off's in release 1.2,
+  because the constraints name one reference register for both corners. Release 1.3.1's constraints
+  name the register that matches sign-off's picks of the ECO's layout (``eco/signoff_references.txt``),
+  so a sign-off that picked other registers would need that file renewed; the hand-off check shows it.
+- The power at 889 ps of the release 1.2 layout comes from sign-off's power check alone
+  (``make power-889``, run 014_grade_833), not from a whole sign-off run at that period.
+- The area recovery of release 1.1 missed its aim of 10% (6.4% on the 1.0 outline; plan, Size).
+
+Make targets
+------------
+
+The everyday targets stand in the README; this is the full list. ``make r14-TARGET`` and ``make
+lc-TARGET`` make any target below with release 1.4's or release 2.0's settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it does
+   * - ``make test``
+     - the test command: ``signoff run signoff/gme.toml --only lock,design,bench,coverage,mutants``
+   * - ``make synth``
+     - synthesis at the slow corner
+   * - ``make synth-units``
+     - cells, registers and area by unit, from a build that keeps the modules
+   * - ``make synth-settings``
+     - one synthesis for each register and clock-gate setting, and registers by unit and kind
+   * - ``make layout-cells``
+     - the cells that layout adds to the synthesized netlist, by kind
+   * - ``make place``
+     - the flow through placement
+   * - ``make check-floorplan``
+     - the floorplan and scan targets on the placed design
+   * - ``make early``
+     - sign-off's early checks on the placed DEF
+   * - ``make eqcheck``
+     - equivalence of the last flow netlist against the RTL
+   * - ``make xsim``
+     - the four-state reset simulation
+   * - ``make formal``
+     - the properties of the warp sequencer's stall terms
+   * - ``make timing-classes``
+     - every endpoint within 60 ps of failing setup at SS, by class, with cell and wire delay and skew, from sign-off's parasitics (``PATHS_DEF``, ``PATHS_SPEF``, ``PATHS_WINDOW`` for another layout)
+   * - ``make power-889``
+     - sign-off's power check alone with the functional clock and the workload at 889 ps, in ``build/signoff_power_889``
+   * - ``make views``
+     - the hand-off views in ``build/views``, from the finished layout, with the abstract's read-back, the model check and the hand-off constraints against sign-off
+   * - ``make release-views``, ``make commit-views``
+     - the released LEF, models and constraints in ``build/release``, and their copy into ``views/``
+   * - ``make eco``
+     - release 1.3: the patch applied to a copy (``eco-src``), its synthesis (``eco-synth``), the cones and repair points, and the ECO's steps on release 1.2's routed database (``eco-patch``, ``eco-route``, ``eco-repair``, ``eco-finish``) to ``build/eco/layout/final.gds``
+   * - ``make eco-signoff``
+     - the sign-off of ``signoff/gme_eco.toml`` and the ECO's own checks (floorplan and scan chains before routing and at the end, scan shift, SLVT, equivalence, reset X, port skew, sequencer properties, cycle comparison, views); ``ECO_SIGNOFF_FLAGS=--record`` records its figures
+   * - ``make eco-reference``
+     - the ECO's register latencies at SS and at FF, one session each, and the port budget reference register written into the ECO's hand-off constraints (``build/eco/views/reference/reference.rpt``)
+   * - ``make doc/eco_layout.png``
+     - the picture of the ECO's routed layout with its added, removed and resized cells marked against release 1.2
+   * - ``make eco-test``, ``make eco-compare``
+     - the ECO's model tests and sign-off of its sources and bench; the cycle comparison of its RTL with release 1.2's
+   * - ``make lc-TARGET``
+     - release 2.0: TARGET with the derivative's settings, in ``build/lc`` (``lc-layout``, ``lc-check-floorplan-final``, ``lc-views``, ``lc-signoff`` and so on)
+   * - ``make lc-renamed-views``, ``make lc-commit-views``
+     - release 2.0's views renamed to ``gme_lc``, checked against the flow's views and read back, and their copy into ``views/lc/``
+   * - ``make lc-feed-points``, ``make lc-feed-points-try``
+     - the derivative's feed points written from its outline into ``signoff/gme_lc.toml``; the floorplan check seen to fail on a point in the notch and one off its strap
+   * - ``make rename-check-try``
+     - the rename check seen to pass on renamed copies and to fail on copies that still name ``gme`` or differ beyond the name
+   * - ``make doc/layout_lc.png``
+     - the picture of the derivative's routed layout
+   * - ``make r14-start-check``
+     - release 1.2's routed DEF made with the frozen design's settings and its MD5 checked (35467e01453c), the start of release 1.4's ``frozen`` check
+   * - ``make r14-reference``
+     - release 1.4's register latencies at SS and FF, one session each, and the port budget reference written into its hand-off constraints
+   * - ``make r14-signoff-references``
+     - ``flow/references_14.txt`` from sign-off's effective constraints of release 1.4's layout at SS and FF
+   * - ``make r14-abstract-check``, ``make abstract-check-try``
+     - release 1.4's abstract and models against release 1.2's committed views; the check seen to pass on release 1.4's committed views and to fail on a moved and a renamed pin
+   * - ``make r14-insertion-check``, ``make r14-insertion-check-try``
+     - release 1.4's mean insertion delay at SS and FF against release 1.2's; the check seen to fail against release 1.1's figures
+   * - ``make r14-utilization-try``
+     - release 1.4's final floorplan check seen to fail on the placed figure, below the band
+   * - ``make r14-commit-views``
+     - release 1.4's views written and copied into ``views/r14/``
+   * - ``make doc/layout_r14.png``
+     - the picture of release 1.4's routed layout
+   * - ``make r14-signoff``
+     - release 1.4's sign-off and own checks, after its start and reference
+   * - ``make signoff``
+     - every result from a clean checkout to GDS and the released views, then the whole sign-off, the own scripts, the equivalence check and the views, then ``make eco-signoff``, ``make lc-signoff`` and ``make r14-signoff``; ``SIGNOFF_FLAGS=--record`` records the figures of releases 1.2, 2.0 and 1.4, ``ECO_SIGNOFF_FLAGS=--record`` those of release 1.3
