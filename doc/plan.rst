@@ -1222,9 +1222,9 @@ Warp lanes' multiply-add trees          2,960   +39.6    715.8, 12.7, -8.4      
 Others (detector and the rest)          3,817   +54.9    713.2, 1.8, -6.1       ``u_fast.excess[6][1]`` to ``u_fast.part[1][8]``
 Port paths                              643     +69.8    161.5, 17.9, -         ``m_axis_tready`` to ``u_output.rd_ptr``
 Warp control, fetch and load            3,832   +79.3    674.7, 7.7, -21.1      ``u_setup.mul_b[1][2]`` to ``u_setup.acc_sum[21]``
-Load stream: within a stage             502     +110.9   553.9, 31.5, -61.6     inside ``u_load_near`` to a warp clock gate
+Load stream: within a stage             502     +110.9   553.9, 31.5, -61.6     ``u_load_near.spare_valid`` to a clock gate
 Registered output ready, stall fan-out  298     +128.0   617.2, 12.1, -24.1     ``u_out.stall`` to ``u_out.gain[1][45]``
-Load stream: out of ``u_load_far``      23      +146.9   532.2, 9.6, -60.4      ``u_load_far.main_valid`` to a warp clock gate
+Load stream: out of ``u_load_far``      23      +146.9   532.2, 9.6, -60.4      ``u_load_far.main_valid`` to a clock gate
 Shear-parameter broadcast               59      +271.8   498.8, 5.1, -7.3       ``u_seq.bc_alpha[11]`` to ``u_hgroup.model_sum[65]``
 Load stream: into ``u_load_near``       2       +309.2   447.0, 5.3, -28.4      ``u_frontend.status_valid`` to ``u_load_near``
 Load stream: ``u_load_near`` to         0       >400     -                      -
@@ -1232,8 +1232,9 @@ Load stream: ``u_load_near`` to         0       >400     -                      
 SRAM reads                              0       >400     -                      -
 ======================================  ======  =======  =====================  ==================================================
 
-Every class is set by cell delay; wires take at most 2% of a worst register
-path's data delay (10% on the port path). The fitter's arithmetic is the
+Every class is set by cell delay; wires take at most 5% of a worst register
+path's data delay (inside ``u_load_near``; 2% or less elsewhere, 10% on the
+port path). The fitter's arithmetic is the
 critical class, as in release 1.2 (+21.0 ps there); the warp evaluator's control
 keeps 79 ps and the stall's fan-out 128 ps.
 
@@ -1271,3 +1272,7 @@ against release 1.2's, and the insertion delay. The hand-off constraints count
 the port budgets from the register nearest sign-off's picks of this layout at SS
 and FF (``flow/references_14.txt``, written by ``make r14-signoff-references``
 from sign-off's effective constraints), as release 1.3.1's do for the ECO.
+``make signoff`` from a clean checkout of commit cb2a453 runs the four
+configurations with every own check of each and ended with no failure: release
+1.2 SIGNOFF PASS, release 1.3.1 SIGNOFF OPEN on its 'tool:' row alone, release
+2.0 SIGNOFF PASS, release 1.4 SIGNOFF PASS (run 022_release).

@@ -4,7 +4,7 @@ Brezno-GME releases
 Release 1.4
 -----------
 
-Release 1.4 of Brezno-GME is the commit that follows e43c746 with its records: release 1.3's function (release 1.2's frozen RTL
+Release 1.4 of Brezno-GME is commit cb2a453: release 1.3's function (release 1.2's frozen RTL
 with the ``min_inliers`` patch of ``eco/`` applied to a copy) laid out anew on release 1.2's outline,
 macro plan, pin plan, grid and feed points at 833 ps, as the standard cores' replacement for release
 1.2's macro in the same slot (plan, Re-implementation of the standard macro (release 1.4)). The cell
@@ -18,7 +18,10 @@ pin order, outline and the M8 and M9 grid equal release 1.2's routed DEF) and th
 ps at SS, hold +8.2 ps at FF, 52.74% utilization, 0% SLVT, 1.39% static IR drop, port registers within
 10.7 ps of the mean clock arrival, and a mean insertion delay of 288.7 ps at SS and 179.6 ps at FF
 against release 1.2's 296.7 and 178.4 ps. Its abstract and models give release 1.2's pins and buses.
-Releases 1.2, 1.3.1 and 2.0 are unchanged (routed DEF MD5 35467e01453c, 238b91736e18 and
+One ``make signoff`` from a clean checkout of the release commit (run 022_release) ran the four
+configurations and every own check and ended with no failure: release 1.2 SIGNOFF PASS, release 1.3.1
+SIGNOFF OPEN on its 'tool:' row alone, release 2.0 SIGNOFF PASS, release 1.4 SIGNOFF PASS. CI passed
+24 of 24 steps on the release commit in 14 minutes. Releases 1.2, 1.3.1 and 2.0 are unchanged (routed DEF MD5 35467e01453c, 238b91736e18 and
 93bebac89614).
 
 ======================================  ==========================  ==========================

@@ -82,8 +82,8 @@ others through ``make r14-signoff``, which first makes release 1.2's routed DEF 
 =====================================================  ===============================================
 Run                                                    Verdict
 =====================================================  ===============================================
-``signoff run signoff/gme_14.toml --out                FAIL: 29 passed; rebuilt (no views committed
-build/r14_first``                                      yet) and record (no rows yet) failed; 33 min
+``signoff run signoff/gme_14.toml``, in the scratch    FAIL: 29 passed; rebuilt (no views committed
+folder ``build/r14_first``                             yet) and record (no rows yet) failed; 33 min
 ``make r14-signoff SIGNOFF_FLAGS=--record``            SIGNOFF PASS, 30 passed (record not applicable
                                                        while recording); wrote 16 rows for ``gme-14``;
                                                        every own check passed; 34 min

@@ -42,10 +42,11 @@ the six SRAMs, the standard cells coloured by unit, the ports; logic between reg
 - Open: release 1.3.1 (the ECO, `signoff/gme_eco.toml`) is SIGNOFF OPEN on the rtl check's 'tool:'
   row in `signoff/pending`, retried in run 021_r14 with the same result; `make eco-eqcheck` stands
   in (release notes, Release 1.3.1; plan, The rtl check on the ECO).
-- `make signoff` from a clean checkout runs all four configurations and every own check; its run on
-  this release is run 022_release.
-- Figures come from run 021_r14 (release 1.4, the tree of commit e43c746) and run 019_lc (release 2.0,
-  commit 9a0aa48).
+- Release 1.4 is commit cb2a453. `make signoff` from a clean checkout of it ran all four
+  configurations and every own check and ended with no failure in 158 minutes (run 022_release):
+  1.2 PASS, 1.3.1 OPEN on its 'tool:' row alone, 2.0 PASS, 1.4 PASS.
+- Figures come from run 021_r14 (release 1.4; the same in run 022_release on commit cb2a453) and run
+  019_lc (release 2.0, commit 9a0aa48).
 
 Weaknesses, each with its detail:
 - Release 1.4's mean insertion at SS is 8.0 ps under release 1.2's, 2 ps inside its bound; the top
@@ -87,8 +88,8 @@ installed on the build machine, and the Python package python-sat (`pip install 
 CI (`.ci/run`) runs the model's self-checks, `make test`, release 1.2's flow through placement with
 its floorplan check, early sign-off, equivalence, reset X and properties, the ECO's tests and cycle
 comparison, and the flows of releases 2.0 and 1.4 through placement side by side with their floorplan
-checks, early sign-offs and the tries that see their own checks fail on bad input. On commit e43c746 it passed all 24 steps
-in 12 minutes from a clean clone with an empty HOME (run 021_r14).
+checks, early sign-offs and the tries that see their own checks fail on bad input. On commit cb2a453 it passed all 24 steps
+in 14 minutes from a clean clone with an empty HOME, beside the clean run (run 022_release).
 
 ## Layout of the repository
 
