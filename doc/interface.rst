@@ -32,7 +32,9 @@ Port               Dir  Width  Function
 
 Both streams follow AXI4-Stream: a beat moves on a rising edge where valid and
 ready are both high. The block never withdraws ``m_axis_tvalid`` or changes
-``m_axis_tdata`` before the beat moves. Bit 0 is the least significant bit of
+``m_axis_tdata`` before the beat moves. The input has a two-beat buffer, so a
+held packet's header and the beat after it are taken before ``s_axis_tready``
+falls. Bit 0 is the least significant bit of
 every field. Signed fields are two's complement.
 
 Reset
@@ -121,7 +123,8 @@ Rows of one frame are sent in order. Row 0 starts a frame. The header of row 0
 is held until the detector, the matcher and the fitter have finished the previous
 frame. A row is an error, and is dropped, if its bank does not hold its tag (code
 2) or if its row index is not the one expected (code 4): 0 when no frame is in
-progress, else the previous row plus one with the same tag. A row that is dropped
+progress, else the previous row plus one with the same tag. The checks run in
+this order: code 2, then code 4. A row that is dropped
 while a frame is in progress aborts that frame. A row that ends early (code 3,
 short) aborts the frame. A row with extra beats (code 3, long) is used, and the
 extra beats are discarded.
@@ -194,8 +197,11 @@ FRAME_END
 ~~~~~~~~~
 
 No fields. Its bank must hold its tag, else error code 2. The warp evaluator
-sends the frame gain packet of the tag once every earlier pass has finished, and
-then releases the bank.
+sends the frame gain packet of the tag once every earlier pass has finished. The
+bank stops holding the tag at the ``FRAME_END``'s place in the input order or,
+while the tag's luma is in progress, when that frame ends or aborts, so later
+packets of the tag are code 2. It is free for another tag's ``CONFIG`` once the
+gain packet has been sent and the detector, matcher and fitter are off the tag.
 
 Host rules
 ~~~~~~~~~~
@@ -242,7 +248,7 @@ Further rules
   frame's luma ended and its fitter still running takes the fitter's result.
 * A ``SOURCE`` dropped with code 2 leaves the previous superblock current. A
   short ``SOURCE`` becomes the current superblock, marked cancelled.
-  ``FRAME_END`` does not retire the current superblock.
+  Neither ``FRAME_END`` nor ``CONFIG`` retires the current superblock.
 * A short ``WINDOW`` whose entry check fails gets only that PASS packet;
   otherwise the prefix rule applies.
 * A block needs window rows clip(iy4-7) to clip(iy4+7) minus wy, the same rows as
@@ -264,7 +270,7 @@ Bits 7:0 of the first beat hold the packet type and bits 15:8 the frame tag.
 ``m_axis_tlast`` marks the last beat. Packets come from three sources: the front
 end (status), the fitter (model) and the warp evaluator (block, pass and gain).
 Packets of one source leave in the order given below. The order between sources
-is free, and packets are never interleaved.
+is free, and packets are never interleaved. Bits that no field names are 0.
 
 ==========  ====  =====  ==========================================================
 Packet      Type  Beats  Source

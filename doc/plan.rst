@@ -200,11 +200,12 @@ A block takes the greater of 120 cycles over ``H_LANES`` and 64 over
 ``V_LANES``. The horizontal pass filters 15 rows of 8 outputs, one 8-tap output
 a cycle per lane, and the vertical pass 8 rows of 8. With ``H_LANES`` = 2 and
 ``V_LANES`` = 1 a block takes max(60, 64) = 64 cycles. One lane gives 120 cycles
-and can't meet the target, and three lanes give 64 as well (``V_LANES`` = 2,
-max(40, 32) = 40).
+and can't meet the target, and three lanes give 40 (``V_LANES`` = 2,
+max(40, 32)).
 
 The target is 70 cycles a block over 600 blocks with the output ready held high,
-and 72 with it low on a random 10% of cycles, superblock loads included. A
+and 72 with it low on a random 10% of cycles, superblock loads included, measured
+from the first SOURCE header beat to the last BLOCK packet. A
 superblock needs 136 source beats (256 writes into the 128-bit ``u_src`` plus 8
 error words) and a 240-beat window for each model. If loads waited for compute,
 two models a superblock would cost (256 + 8 + 2 x 240 + 2 x 4096) / 128 = 69.8
@@ -236,7 +237,14 @@ A 2160p frame is 480 x 270 decimated luma samples, so it holds 129,600 blocks of
 on 10% of cycles (runs ``workload`` and ``backpressure``). The fitter's start-up,
 from the last luma beat of a frame to its model packet, is 7,051 cycles in the
 workload run and 47,041 at most in any run (the dense 480-wide pair at the
-256-feature limit in ``frames``). It is counted once per frame, as if the next
+256-feature limit in ``frames``). Its worst case, with the output ready, follows
+from the RTL: 65 cycles to bring the last beat through the input buffer and the
+luma register, 16 (W/16 + 3) + 1 = 529 for the detector's last groups at W = 480,
+256 x (256 + 4) + 11 = 66,571 for the matcher with each of 256 features inside
+the radius of each of 256 previous ones, and 64 (N + 202) + 3 (N + 259) + N + 17 =
+31,130 for the fitter with N = 256 pairs, 64 hypotheses and three refits, no
+exit taken, which is 98,295 in all (a 480 x 270 case built to it gives exactly
+that in the simulator, run 023_r15). It is counted once per frame, as if the next
 frame's luma did not overlap the current frame's superblocks, although the host
 rules allow it:
 
@@ -244,15 +252,15 @@ rules allow it:
 Frame at 2160p, two models             Cycles
 =====================================  ===============
 259,200 block passes at 65.7 cycles    17,029,440
-Fitter start-up, largest measured      47,041
-Total                                  17,076,481
+Fitter start-up, worst case            98,295
+Total                                  17,127,735
 At 60 frames a second, 1.125 GHz       18,750,000 available
 At 60 frames a second, 833 ps          20,008,003 available
 =====================================  ===============
 
-At 1.125 GHz (889 ps, release 1.1) that is 15.18 ms a frame, or 65.9 frames a
+At 1.125 GHz (889 ps, release 1.1) that is 15.22 ms a frame, or 65.7 frames a
 second, 9% above 60. At 833 ps (1.2 GHz, release 1.2) the same cycles take
-14.22 ms, or 70.3 frames a second, 17% above 60; the cycle counts do not change
+14.27 ms, or 70.1 frames a second, 17% above 60; the cycle counts do not change
 with the period, since the RTL and the bench are those of release 1.1.
 
 The detector takes one sample a cycle, 129,600 cycles a frame, and the luma rows

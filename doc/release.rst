@@ -370,8 +370,8 @@ README gives one line each).
   ``min_inliers`` at 0 to 3 (``make eco-compare``), in the simulator's four-state mode, not in Verilator.
 - The stall sweep reaches 11 of the warp sequencer's 20 states, not every cycle of a block's
   schedule, because a stall can only begin when a result enters the evaluator's buffer.
-- The frame rate counts the largest fitter start-up that the bench measured (47,041 cycles); the
-  fitter's worst case over every configuration was not measured.
+- The frame rate counts the fitter's worst start-up as derived from the RTL (98,295 cycles, run
+  023_r15) with the output ready; with the output held low the start-up has no bound.
 - The models leave out the ``rst_n`` exceptions, and their clock-to-output arcs carry no derate; the
   top must constrain ``rst_n`` and derate the macro as the integration notes say. The hand-off check
   compares worst slacks only, and its hold at SS comes 0.87 ps short of sign-off's in release 1.2,

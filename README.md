@@ -62,8 +62,7 @@ Weaknesses, each with its detail:
   (runs 009_mutant_survivors and 010_backpressure).
 - The models leave out the `rst_n` exceptions and carry no derate on clock-to-output arcs; the
   hand-off check compares worst slacks only (integration notes).
-- The frame rate counts the largest measured fitter start-up, not a worst case; the stall sweep
-  reaches 11 of the warp sequencer's 20 states (plan, Throughput, Frame rate).
+- The stall sweep reaches 11 of the warp sequencer's 20 states (plan, Throughput).
 
 Per-release detail, the other pictures, every open item in full and all make targets are in the release
 notes.
