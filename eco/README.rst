@@ -1,9 +1,16 @@
+Source changes on the frozen design
+===================================
+
+The frozen design's sources (release 1.2's) stay as they are. Each later function is a patch in this
+folder, applied to a copy of them: ``min_inliers.patch`` gives release 1.3 (and so releases 1.3.1, 1.4
+and 2.0), and ``bank_release.patch``, applied on top of release 1.3's copy, gives release 1.5 (Bank-hold
+mends, below).
+
 Minimum-inlier ECO
 ==================
 
 Release 1.3 makes the fitter's fixed minimum of three inliers a configuration field, as a functional
-ECO on the routed database of release 1.2. The frozen design's sources stay as they are. This folder
-holds the change and its notes:
+ECO on the routed database of release 1.2. This folder holds the change and its notes:
 
 ==========================  ==========================================================================
 File                        Contents
@@ -109,3 +116,79 @@ The layout step
 ``make eco`` brings the change into release 1.2's routed database after checking the MD5 of its DEF
 (35467e01453c), and ``make eco-signoff`` signs the result off with ``signoff/gme_eco.toml``. The plan
 (Functional ECO of release 1.3) describes the steps, and run 016_eco records the trials and figures.
+
+Bank-hold mends (release 1.5)
+=============================
+
+``bank_release.patch`` changes when a configuration bank stops holding its tag, in the front end, the
+reference model, the interface notes and the decisions, and adds the bench run ``bank_hold``. ``make
+r15-src`` copies release 1.3's patched copy (``build/eco/src``) to ``build/r15/src``, applies the patch
+there and writes ``build/r15/design.json``; the bench copy reads its cases from
+``build/r15/src/tests/cases``. The patch is a plain ``git diff`` of a working copy of release 1.3's
+sources with the change.
+
+The rules
+---------
+
+* A ``CONFIG`` for a bank that holds another tag waits for the bank as before. If that tag has a luma
+  frame in progress, the waiting ``CONFIG`` aborts it: under the host rules no later packet of the tag
+  can come, so the frame could never be completed, and before the change its bank was never freed and
+  the input stalled until reset. The abort is the one that a dropped row gives (MODEL status 3, entry 0
+  without a model), taken from the waiting state once the luma path and the load stream are empty.
+* A ``CONFIG`` that waited is checked once the bank is free: the field check (code 2) now runs whether
+  or not the bank was free at the check, so the order "the hold, code 5, code 2" holds for it too.
+* Once a tag's ``FRAME_END`` is accepted, its bank holds the tag only for the rows of the tag's luma
+  frame in progress (and against a ``CONFIG`` of the tag, code 5, until that frame ends). ``MODEL``,
+  ``SOURCE``, ``WINDOW`` and ``FRAME_END`` packets of the tag are code 2 from then on, as they already
+  were once the luma had ended. So every pass and ``FRAME_END`` of a tag reaches the warp evaluator ahead
+  of the ``FRAME_END`` whose completion frees the bank, and no pass, gain or configuration read of one
+  tag meets the bank's next tag. Before the change such packets were taken, their passes could still be
+  queued when a new ``CONFIG`` took the bank (their later blocks and the GAIN then used the new tag's
+  ``w_dist``, frame size and ``model_cost``), and their sums passed into the next tag's GAIN.
+
+The RTL change is in ``gme_frontend``: a second hold term for the header-only and superblock packets
+(``holds_open``: bank valid, its ``FRAME_END`` not yet accepted, the tag equal), the field check of a
+``CONFIG`` without the ``bank_free`` term, the waiting ``CONFIG``'s abort (``cfg_abort``, into
+``abort_now``), and the wait of a held ``CONFIG`` that fails the field check. Synthesis of the patched
+copy gives 75,116 cells against 75,193 for release 1.3.
+
+The run and its checks
+----------------------
+
+``bank_hold`` (seven segments, each from reset, the input offered in every cycle and the output ready
+held high; the generator checks each segment's outputs with the model):
+
+==========  ===============================================================================
+Segment     Input and outcome
+==========  ===============================================================================
+0           CONFIG 60 (64 x 8), rows 0 to 6, row 7 with its type corrupted (code 1),
+            FRAME_END 60, CONFIG 61, CONFIG 62, the rows of 61, FRAME_END 61 and 62: MODEL 60
+            status 3, then frame 61 and the GAINs of 60, 61 and 62
+1           the same with row 7 never sent, and frame 62's rows after frame 61's
+2           CONFIG 62 with hyps 0 waits for bank 0, aborts frame 60 and is then code 2, as
+            are a row of 62 and a CONFIG 62 with ratio 17; a good CONFIG 62 is taken
+3           a CONFIG with a bad width waits for a bank whose frame has ended, then code 2
+4           a WINDOW after FRAME_END 10 is code 2, and tag 12 in the same bank gives GAIN 0, 0
+5           a WINDOW and a second FRAME_END of tag 40 after its FRAME_END are code 2, and
+            CONFIG 42 (480 x 270, another ``w_dist`` and cost) gives only its own cost
+6           a MODEL and a SOURCE of tag 20 after its FRAME_END are code 2, and a pass of tag 22
+            in the same bank finds no host model (PASS reason 1)
+==========  ===============================================================================
+
+Segments 0, 4 and 5 are the failing sequences of the review case, as far as they go under the new
+rule. Scratch variants of the front end were run once through the bench on this run (run 023_r15):
+
+==================================================  =========================================
+Front end                                           Result
+==================================================  =========================================
+release 1.3's                                       fails: the input stalls in segment 0
+with only the ``FRAME_END`` mend                    fails: the input stalls in segment 0
+with only the wait's mends                          fails: extra BLOCK packets in segment 4
+with the abort but the old field check              fails: CONFIG 62 with hyps 0 is taken
+                                                    in segment 2
+release 1.5's                                       passes
+==================================================  =========================================
+
+The model's own tests gain three cases (``BankHoldTest``), each seen to fail on release 1.3's model.
+Every earlier run's input and expected files are unchanged by the new model, and all twelve runs pass
+on release 1.5's RTL.
