@@ -170,9 +170,10 @@ early: $(EARLY_INPUT) $(MACRO_LIBS)
 # of its own, so that make -n prints it rather than running it.
 PROJECT_CHECKS  ?= check-floorplan-final vt-share eqcheck scan-sim xsim port-skew formal views
 # The other releases, each with its own sign-off and checks: the ECO of release 1.3 on this layout
-# (flow/eco.mk), the large-cache derivative of release 2.0 (flow/lc.mk) and release 1.4 (flow/r14.mk)
-RELEASE_STAGES  ?= eco-signoff lc-signoff r14-signoff
-RELEASE_LOGS    ?= $(ECO_SIGNOFF_LOG) $(LC_SIGNOFF_LOG) $(R14_SIGNOFF_LOG)
+# (flow/eco.mk), the large-cache derivative of release 2.0 (flow/lc.mk), release 1.4 (flow/r14.mk) and
+# release 1.5 (flow/r15.mk)
+RELEASE_STAGES  ?= eco-signoff lc-signoff r14-signoff r15-signoff
+RELEASE_LOGS    ?= $(ECO_SIGNOFF_LOG) $(LC_SIGNOFF_LOG) $(R14_SIGNOFF_LOG) $(R15_SIGNOFF_LOG)
 SIGNOFF_FAILED  := $(LAYOUT_DIR)/signoff.failed
 SIGNOFF_LOG     := $(LAYOUT_DIR)/signoff.log
 # --record writes the run's main figures into runs/signoff.csv, which later runs are held to
@@ -231,3 +232,5 @@ include tools/eco_compare.mk
 include flow/lc.mk
 # RELEASE 1.4
 include flow/r14.mk
+# RELEASE 1.5
+include flow/r15.mk

@@ -300,22 +300,28 @@ lef-readback-try: $(TECH_LEF) $(LAYOUT_DIR)/final.def
 
 # CONSTRAINTS
 # Each mode's constraints are written flat, the port budgets' reference register included, so that a
-# top reads them without the project's files.
+# top reads them without the project's files. A release names the source of each mode's constraints
+# (VIEW_SDC_func, VIEW_SDC_shift), as its sign-off configuration does.
+VIEW_SDC_func  ?= constraints/gme_func.sdc
+VIEW_SDC_shift ?= constraints/gme_shift.sdc
+
 $(VIEWS_DIR)/gme_%.sdc: $(LAYOUT_DIR)/6_finish.odb $(VIEWS_DIR)/gme.spef flow/views.tcl $(LAYOUT_SDC_ALL)
 	@mkdir -p $(@D)
 	@echo "views: $* constraints -> $@"
-	@$(VIEW_RUN) VIEW_STEP=sdc VIEW_NAME=gme_$* VIEW_SDC=constraints/gme_$*.sdc VIEW_LIB_FILES_ss='$(VIEW_LIBS_ss)' \
+	@$(VIEW_RUN) VIEW_STEP=sdc VIEW_NAME=gme_$* VIEW_SDC=$(VIEW_SDC_$*) VIEW_LIB_FILES_ss='$(VIEW_LIBS_ss)' \
 	  VIEW_LIB_FILES_ff='$(VIEW_LIBS_ff)' $(PNR) -log $(VIEWS_DIR)/sdc_$*.log flow/views.tcl > /dev/null && test -s $@ \
 	  || { tail -20 $(VIEWS_DIR)/sdc_$*.log; rm -f $@; exit 1; }
 	@! grep -qi '$(notdir $(firstword $(PNR)))' $@ || { echo "views: $@ still names the router"; rm -f $@; exit 1; }
 
 # TIMING MODELS
+# The models' constraints: the functional mode's without the driving cells (VIEW_MODEL_SDC)
+VIEW_MODEL_SDC ?= constraints/gme_views.sdc
 VIEW_LIBS_ss = $(LIB_SS) $(LIB_SS_SLVT) $(MACRO_LIBS)
 VIEW_LIBS_ff = $(LIB_FF) $(LIB_FF_SLVT) $(MACRO_LIBS)
 
 $(VIEWS_DIR)/gme_ss.lib $(VIEWS_DIR)/gme_ff.lib: $(VIEWS_DIR)/gme_%.lib: $(VIEWS_DIR)/gme.spef flow/views.tcl $(LAYOUT_SDC_ALL)
 	@echo "views: timing model at $* -> $@"
-	@$(VIEW_RUN) VIEW_STEP=timing VIEW_NAME=gme_$* VIEW_SDC=constraints/gme_views.sdc VIEW_LIB_FILES='$(VIEW_LIBS_$*)' \
+	@$(VIEW_RUN) VIEW_STEP=timing VIEW_NAME=gme_$* VIEW_SDC=$(VIEW_MODEL_SDC) VIEW_LIB_FILES='$(VIEW_LIBS_$*)' \
 	  $(PNR) -log $(VIEWS_DIR)/timing_$*.log flow/views.tcl > /dev/null && test -s $@ \
 	  || { tail -20 $(VIEWS_DIR)/timing_$*.log; rm -f $@; exit 1; }
 
@@ -324,7 +330,7 @@ $(VIEWS_DIR)/gme_ss.lib $(VIEWS_DIR)/gme_ff.lib: $(VIEWS_DIR)/gme_%.lib: $(VIEWS
 # The model leaves rst_n untimed, since the constraints give it no input delay and the model drops
 # the exceptions that time it in the block.
 MODEL_CHECK_DIR       = $(VIEWS_DIR)/model_check
-MODEL_CHECK_SDC      ?= constraints/gme_views.sdc
+MODEL_CHECK_SDC      ?= $(VIEW_MODEL_SDC)
 MODEL_CHECK_TOLERANCE ?= 1.0
 MODEL_CHECK_UNTIMED   ?= rst_n
 MODEL_CHECK_CORNERS   = ss ff
