@@ -388,3 +388,76 @@ Findings of the review of the plan of release 1.4, release 1.3's function on rel
        synthesis stamps are byte-identical, and its placement steps run beside
        the derivative's.
      - CI's time on the release commit (run 022_release)
+
+Release 1.5 review
+------------------
+
+Findings on release 1.4 at its ports and in its sign-off, each mended in release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - A frame whose last luma row is lost (its type corrupted, code 1) or never
+       sent keeps its bank after its ``FRAME_END``; the next ``CONFIG`` for that
+       bank waits ahead of every packet that could end the frame, and the input
+       stalls until reset.
+     - high
+     - A ``CONFIG`` that waits for a bank holding another tag aborts that tag's
+       luma frame in progress (host rules: no later packet of the tag can come).
+     - ``bank_hold`` segments 0 and 1; the run stalls on release 1.3's front end
+       (``eco/README.rst``, run 023_r15)
+   * - Q2
+     - With that abort, a ``CONFIG`` that waited would be written without its field
+       check (code 2 ran only when the bank was free at the check).
+     - high
+     - The field check runs whatever the bank's state, and a held ``CONFIG`` that
+       fails it still waits for the bank first, so the order "the hold, code 5,
+       code 2" holds.
+     - ``bank_hold`` segments 2 and 3; a scratch front end with the abort and the
+       old check fails segment 2
+   * - Q3
+     - Packets of a tag taken after its ``FRAME_END`` while its luma is in
+       progress: a pass or a second ``FRAME_END`` still queued when the next tag's
+       ``CONFIG`` takes the bank uses that tag's ``w_dist``, frame size and
+       ``model_cost``, and its sums reach the next tag's GAIN.
+     - high
+     - After ``FRAME_END`` the bank holds the tag only for the rows of its luma
+       frame in progress: ``MODEL``, ``SOURCE``, ``WINDOW`` and ``FRAME_END`` of
+       the tag are code 2, so every pass of a tag precedes the completion that
+       frees its bank.
+     - ``bank_hold`` segments 4 to 6; a scratch front end with only the wait's
+       mends fails segment 4
+   * - Q4
+     - ``scan_en`` is held by case analysis in both sign-off modes, so no path from
+       it is timed; its 40% budget bounds nothing, the port check passes it, and
+       the released models have no arc for it.
+     - medium
+     - Release 1.5's shift mode leaves ``scan_en`` free at the shift clock, and its
+       models are written without the case analysis.
+     - sign-off's slack in ``shift`` at SS, TT and FF (run 023_r15): 25,219
+       endpoints from the port, +1.6 ns of setup at SS, +30.6 ps of hold at FF; the
+       model check compares the models' ``scan_en`` arcs with the block
+   * - Q5
+     - The new netlist's tree came out one level deeper at the top, 26.5 ps later at
+       SS and 14.6 ps at FF than the slot's insertion delay.
+     - high
+     - At most 100 um between tree cells (``flow/variant_15.mk``), decided by four
+       trial trees.
+     - ``make r15-insertion-check``: 304.5 and 182.3 ps, within 10 and 5 ps
+   * - Q6
+     - On the release layout the rtl check falls back as on release 1.3.1's
+       netlist and reports 28 registers of ``u_detector.u_fast`` as different; the
+       first layout of the same netlist passed it.
+     - medium
+     - As P3 and release 1.3.1: a 'tool:' row in ``signoff/pending``, with no
+       layout or setting changed to get past the check; ``make r15-eqcheck``
+       stands in.
+     - two runs of the check on the release layout (run 023_r15), sign-off's
+       equiv and ``make r15-eqcheck``

@@ -12,6 +12,8 @@ Speed grades
 =======  ============  ==========  ==================================================
 Release  Commit        ``clk``     Use
 =======  ============  ==========  ==================================================
+1.5      (views/r15)   833 ps      standard slot: 1.4 with the bank-hold mends, ``scan_en`` timed
+1.4      cb2a453       833 ps      standard slot: 1.3's function in a new layout
 2.0      9a0aa48       833 ps      ``gme_lc``: 1.3's function on the large-cache outline
 1.3      085b027       833 ps      1.2 GHz grade with ``min_inliers``, an ECO of 1.2
 1.2      0aabb31       833 ps      1.2 GHz grade, this note
@@ -44,7 +46,9 @@ Each timing model is written in a session that reads only its own corner's
 Liberty. A fast model written once by hand with both corners loaded took the
 slow corner's minimum period (865 ps for 469 ps). The models are written from
 ``constraints/gme_views.sdc``, which is the functional mode without the driving
-cell on the inputs, so that no driver enters the model's arcs. With the present
+cell on the inputs, so that no driver enters the model's arcs; release 1.5's
+from ``constraints/gme_views_timed.sdc``, the same without the case analysis on
+``scan_en``, so that they carry its arcs (Release 1.5). With the present
 writer a model from the functional constraints came out the same.
 
 The LEF, both timing models and, from release 1.2 on, the constraints of both
@@ -503,3 +507,55 @@ What changes:
   layout at SS and at FF (``flow/references_14.txt``).
 - Static IR drop with the same feed points is 1.39% (VSS) and 1.19% (VDD) at
   TT, and power on the workload at TT 33.00 mW at 833 ps.
+
+Release 1.5: the bank-hold mends and ``scan_en`` timed, in release 1.2's slot
+-----------------------------------------------------------------------------
+
+Release 1.5 replaces release 1.4 (and release 1.2) in the standard cores' slot; its
+sign-off is OPEN on the rtl check's 'tool:' row alone (plan, Sign-off of release
+1.5). The
+cell is ``gme`` in every view: the integrator swaps the views in ``views/r15``
+(``gme.lef``, ``gme_ss.lib``, ``gme_ff.lib``, ``gme_func.sdc``, ``gme_shift.sdc``)
+and the GDS, netlist and parasitics that ``make r15-views`` writes into
+``build/r15/views``, and keeps the slot. Outline, notch, pins, supply straps and
+feed points, ports, port budgets, drivers and loads, the grade, cycles, reset and
+the 16 scan chains are release 1.4's, held as release 1.4's are (sign-off's
+``frozen``, ``make r15-abstract-check``).
+
+What changes:
+
+- Function, at the ports (interface notes; ``eco/README.rst``, Bank-hold mends):
+  a ``CONFIG`` that waits for a bank holding another tag aborts that tag's luma
+  frame in progress (MODEL status 3) instead of stalling the input; a ``CONFIG``
+  that waited is checked for its fields (code 2) once the bank is free; after a
+  tag's ``FRAME_END``, its ``MODEL``, ``SOURCE``, ``WINDOW`` and ``FRAME_END``
+  packets are code 2 (its remaining luma rows are taken). A host that keeps to
+  the host rules and sends nothing of a frame after its ``FRAME_END`` but luma
+  rows sees no difference.
+- ``scan_en`` is timed at the shift clock. ``gme_shift.sdc`` holds no case
+  analysis on it: its 40% input budget (1.6 ns at 4.0 ns) bounds its paths to
+  every scan flop's SE pin and every clock gate's test enable. Both timing
+  models are written from ``constraints/gme_views_timed.sdc`` (the functional
+  constraints without driving cells and without the case analysis), so they
+  carry setup and hold arcs from ``scan_en`` to ``clk`` beside the functional
+  ones; a top that holds ``scan_en`` at 0 in its functional mode disables them
+  there, and its shift mode times them. The model check compares them with the
+  block at the functional period, where ``scan_en``'s setup slack is negative
+  (-249.3 ps at SS, equal in block and model), since the port is timed only at
+  the shift clock. Release 1.4's and release 2.0's models have no such arc.
+- The abstract's obstructions, the timing models' arcs and the parasitics are the
+  new layout's; the top's timing must be run again with the new views.
+- The mean register insertion delay is 304.5 ps at SS and 182.3 ps at FF
+  (the port-skew script on sign-off's parasitics) against release 1.2's 296.7 and
+  178.4 ps: 7.8 ps later at SS and 3.9 ps later at FF, inside the 10 ps and 5 ps
+  that the plan allows, so the top's tree, balanced to release 1.2, need not be
+  rebalanced; against release 1.4 the macro's registers clock 15.8 ps later at SS
+  and 2.7 ps later at FF. The top's paths out of the macro gain that much hold
+  and lose that much setup, and its paths into the macro the reverse.
+- Setup at SS in ``func`` is +13.7 ps and hold at FF +8.3 ps in sign-off (run
+  023_r15); port registers lie within 15.2 ps of the tree's mean arrival.
+  The port budgets in the hand-off constraints count from ``u_feat1.wdata_q[178]``, the
+  register nearest sign-off's picks of this layout at SS and at FF
+  (``flow/references_15.txt``).
+- Static IR drop with the same feed points is 1.35% (VSS) and 1.21% (VDD) at TT, and power on the
+  workload at TT 32.71 mW at 833 ps.

@@ -553,8 +553,10 @@ Clocks, reset, scan and clock gating
 * Full scan with 16 chains. The flow swaps every flop for an SDFH cell after the
   floorplan and stitches by location after the first global placement. No chain
   ends on the synchronizer's first stage, which stays a plain flop. In ``shift``
-  mode ``scan_en`` is 1 by case analysis and the clock gates are open through
-  their test enable. SDFH has only an inverting output, so each chain inverts
+  mode up to release 1.4 and in release 2.0, ``scan_en`` is 1 by case analysis
+  and the clock gates are open through their test enable; release 1.5 times it
+  there as an input at the shift clock (Release 1.5: bank-hold mends and scan_en
+  timed). SDFH has only an inverting output, so each chain inverts
   at every stage.
 * Clock gating throughout, through ``gme_clock_gate`` (ICGx1, test enable on
   ``scan_en``). Each unit is gated when idle, and each warp pipeline stage group
@@ -1284,3 +1286,170 @@ from sign-off's effective constraints), as release 1.3.1's do for the ECO.
 configurations with every own check of each and ended with no failure: release
 1.2 SIGNOFF PASS, release 1.3.1 SIGNOFF OPEN on its 'tool:' row alone, release
 2.0 SIGNOFF PASS, release 1.4 SIGNOFF PASS (run 022_release).
+
+Release 1.5: bank-hold mends and scan_en timed
+----------------------------------------------
+
+Release 1.5 is release 1.4's function with three mends, laid out anew in release
+1.2's slot as release 1.4 was, and replaces release 1.4 in the standard cores.
+Sources and ``design.json`` are the copy that ``make r15-src`` writes: release
+1.3's patched copy with ``eco/bank_release.patch`` applied on top (``eco/``,
+Bank-hold mends). The settings are in ``flow/variant_15.mk`` (``make
+r15-TARGET``, in ``build/r15``), the configuration is ``signoff/gme_15.toml``
+with the locked ``gme`` limits, and the views are committed in ``views/r15``.
+Outline, ``flow/plan_gme.tcl``, pin plan, grid, feed points, clock-tree and scan
+scripts, the utilization band, the ``[frozen]`` keys against release 1.2's routed
+DEF, the abstract check and the insertion-delay check are release 1.4's.
+
+The mends
+~~~~~~~~~
+
+* A ``CONFIG`` that waits for a bank holding another tag aborts that tag's luma
+  frame in progress, since under the host rules no later packet of the tag can
+  come. A frame whose last row was lost (type corrupted, code 1) or never sent
+  kept its bank before, and the waiting ``CONFIG`` held ``s_axis_tready`` low
+  until reset.
+* A ``CONFIG`` that waited gets its field check once the bank is free, so the
+  order "the hold, code 5, code 2" holds for it.
+* After a tag's ``FRAME_END`` its bank holds the tag only for the rows of its luma
+  frame in progress (and against a ``CONFIG`` of the tag): ``MODEL``, ``SOURCE``,
+  ``WINDOW`` and ``FRAME_END`` packets of the tag are code 2. Every pass and
+  ``FRAME_END`` of a tag then reaches the warp evaluator ahead of the
+  ``FRAME_END`` whose completion frees the bank, so the warp evaluator never reads
+  a bank's ``w_dist``, frame size or ``model_cost`` for a pass or GAIN of the
+  previous tag, and the per-bank sums that a GAIN clears hold only the bank's
+  own tag. The interface notes left open whether a host may send such packets;
+  rejecting them needs no count of queued work, where finishing them under the
+  old tag would, and matches what the block already did once the tag's luma had
+  ended. The FRAME_END section of the interface notes states the rule.
+* ``scan_en`` is timed in ``shift`` mode. Up to release 1.4 both sign-off modes
+  held it by case analysis (0 in ``func``, 1 in ``shift``), so no path from the
+  port was timed and its 40% budget bounded nothing. Release 1.5's shift mode
+  (``constraints/gme_shift_timed.sdc``) leaves it free at the 4.0 ns shift clock,
+  so sign-off times setup and hold at SS, TT and FF from the port to the 24,152
+  scan flops' SE pins and the 1,067 clock gates' test enables, along with the
+  scan and functional paths that it selects; ``func`` still holds it at 0.
+
+Layout
+~~~~~~
+
+The RTL change is in the front end alone, and release 1.4 was already a new
+layout of the same slot, so release 1.5 is a new layout with release 1.4's flow
+rather than an ECO on release 1.4's database: the flow lays the whole design out
+in about two minutes on 8 threads, and an ECO would carry the cone copy and the
+rtl check's risk of release 1.3.1 (The rtl check on the ECO). Synthesis gives
+75,110 cells in sign-off's count (release 1.4: 75,193).
+
+The first layout, with release 1.4's settings unchanged (run 023_r15, routed DEF
+MD5 6d84e6b292ce), passed sign-off with +37.9 ps of setup at SS and +7.8 ps of
+hold at FF, but its clock tree missed the slot: 323.2 ps of mean insertion at SS
+and 193.0 ps at FF against release 1.2's 296.7 and 178.4 (``make
+r15-insertion-check``, bounds 10 and 5 ps). The tree builder had made the tree
+one level deeper at the top than release 1.4's: path depth 8 to 9 against 6 to
+9, the root's second level a BUFx12 where release 1.4's is a BUFx24, and 338 to
+353 ps of latency in its own estimate against 292 to 313. Four trial trees from
+the same placement, routed and measured with the port-skew script on the flow's
+parasitics (the same session gives the setup slack), decided the setting:
+
+=========================================  ===========  ==========  ==========  ==========
+Tree setting                               Path depth   Mean SS     Mean FF     Setup, SS
+=========================================  ===========  ==========  ==========  ==========
+default (release 1.4's)                    8 to 9       321.0 ps    191.2 ps    +30.4 ps
+BUFx24 among the tree's cells              8 to 9       305.4 ps    190.9 ps    +9.3 ps
+at most 80 um between tree cells           8 to 10      307.7 ps    184.0 ps    +5.8 ps
+at most 100 um between tree cells          7 to 9       301.7 ps    180.1 ps    +3.6 ps
+at most 120 um (the default's tree)        8 to 9       321.0 ps    191.2 ps    +30.4 ps
+=========================================  ===========  ==========  ==========  ==========
+
+(The setup column is the same session's, in ``func`` with the layout's timer and
+its delay for inputs that switch together; sign-off reads +37.9 ps for the
+default tree and +13.7 ps for the 100 um one.)
+
+At most 100 um between tree cells (``CTS_ARGS`` in ``flow/variant_15.mk``)
+splits the trunk otherwise and gives the only tree inside both bounds; on
+sign-off's parasitics it reads 304.5 ps at SS (+7.8) and 182.3 ps at FF (+3.9).
+The release layout is that one (routed DEF MD5 1dea20d276fe): 52.70% utilization
+at the end (15,051 um2 of cells with taps and ties over 28,559 um2), inside the
+band, with no cell added or removed to move it.
+
+The scan_en paths
+~~~~~~~~~~~~~~~~~
+
+The layout repairs setup in functional mode with ``scan_en`` held at 0 at every
+stage (Recovery (release 1.1)), so the enable's buffer tree is built for slew and
+load; hold is repaired with ``scan_en`` free, which covers its paths. At the shift
+clock that tree needs no repair:
+
+======================================  ===============  ===============
+From ``scan_en``, shift mode            SS               FF
+======================================  ===============  ===============
+Endpoints (SE pins, test enables)       24,152, 1,067    24,152, 1,067
+Worst setup to an SE pin                +1,641.1 ps      +1,987.3 ps
+Worst setup to a test enable            +1,681.3 ps      +2,004.9 ps
+Worst hold to an SE pin                 +74.5 ps         +30.6 ps
+Worst hold to a test enable             +209.7 ps        +105.6 ps
+======================================  ===============  ===============
+
+(the layout's timer without its delay for inputs that switch together, on the
+parasitics of sign-off's timing of the release layout, with the shift mode's
+constraints; its worst figures over all endpoints, +787.6 ps of setup at SS and
++8.3 ps of hold at FF, are sign-off's; run 023_r15).
+
+Timing at 833 ps
+~~~~~~~~~~~~~~~~
+
+Sign-off reads +13.7 ps of setup at SS in ``func`` and +8.3 ps of hold at FF
+(run 023_r15). The worst setup path is now a port path, ``m_axis_tready`` into
+``u_output.not_full_q`` (490 ps of input budget, 231 ps of logic), whose
+register the new tree clocks 46.5 ps before the late arrival of the port
+budgets' reference register; the fitter's arithmetic, the worst class of
+release 1.4, follows at +39.7 ps (the scorer). Port registers lie within 15.2 ps of the
+tree's mean arrival (at most 30).
+
+Comparison with release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off figures of runs 021_r14 and 023_r15:
+
+==============================  ==============================  ==============================
+Figure                          Release 1.4                     Release 1.5
+==============================  ==============================  ==============================
+Function                        release 1.3's                   with the bank-hold mends
+``scan_en``                     held in both modes, untimed     timed in ``shift``
+Synthesized cells               75,193                          75,110
+Placed cells                    81,649                          81,641
+Utilization                     52.74%                          52.70%
+Worst setup, SS, ``func``       +28.2 ps (fitter multiplier)    +13.7 ps (``m_axis_tready``)
+Hold at FF                      +8.2 ps                         +8.3 ps
+Mean insertion, SS / FF         288.7 / 179.6 ps                304.5 / 182.3 ps
+Static IR drop (VSS / VDD)      1.39% / 1.19%                   1.35% / 1.21%
+Power at TT, workload           33.00 mW                        32.71 mW
+rtl check                       7 of 7 items                    falls back (open, 'tool:')
+==============================  ==============================  ==============================
+
+Sign-off of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/gme_15.toml`` gives SIGNOFF OPEN on the release layout: 30 checks pass,
+``frozen`` among them (8 of 8 items), and the rtl check is open on a 'tool:' row
+in ``signoff/pending`` (run 023_r15). On this layout the check falls back as on
+release 1.3.1's netlist (The rtl check on the ECO): its first read of the RTL
+leaves a point that it does not report, its second read names the arrays of
+``u_detector.u_fast`` otherwise, and it reports the same 28 registers of that
+unit as different, twice in two runs. The first layout of the same netlist
+passed it (7 of 7 items), so the fallback follows the layout again; the release
+layout was chosen for the slot's insertion delay, and no layout or setting is
+changed to get past the check (design review, P3). Sign-off's equiv proves the
+final netlist equal to the synthesized one, and ``make r15-eqcheck`` proves it
+equal to release 1.5's patched RTL. ``--record`` wrote release 1.5's rows in
+``runs/signoff.csv``, and a plain run held the figures to them (record 18 of 18);
+``--release`` is not run, since an open row fails it.
+
+Release 1.5's own checks (``make r15-signoff``) all pass: release 1.4's on
+release 1.5's sources and layout, that is the floorplan check at the end with
+the band, SLVT, scan chains and shift, equivalence with the patched RTL, reset X,
+port skew, the sequencer's properties, the views with the abstract's read-back,
+the model check and the hand-off check (8 of 8 figures within 0.50 ps), the
+abstract and models against release 1.2's, and the insertion delay with its try.
+The hand-off constraints count the port budgets from the register nearest
+sign-off's picks of this layout (``flow/references_15.txt``).

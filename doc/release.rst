@@ -1,6 +1,54 @@
 Brezno-GME releases
 ===================
 
+Release 1.5
+-----------
+
+Release 1.5 of Brezno-GME is commit the commit that adds ``views/r15``: release 1.4's function with three mends at the ports
+and ``scan_en`` timed in sign-off, laid out anew on release 1.2's outline, macro plan, pin plan, grid
+and feed points at 833 ps, as the standard cores' replacement for release 1.4 in the same slot (plan,
+Release 1.5: bank-hold mends and scan_en timed). The cell is ``gme`` in every view; the views are
+committed in ``views/r15`` (integration notes, Release 1.5). The sources are release 1.3's patched
+copy with ``eco/bank_release.patch`` on top (``eco/README.rst``).
+
+- A ``CONFIG`` that waits for a bank holding another tag aborts that tag's luma frame in progress, so
+  a frame whose last row is lost or never sent no longer stalls the input until reset.
+- A ``CONFIG`` that waited gets its field check (code 2) once the bank is free.
+- After a tag's ``FRAME_END``, its ``MODEL``, ``SOURCE``, ``WINDOW`` and ``FRAME_END`` packets are code
+  2 (its remaining luma rows are taken), so no pass, gain or configuration read of one tag meets the
+  bank's next tag.
+- ``scan_en`` is timed in ``shift`` mode at SS, TT and FF, from the port to every SE pin and clock-gate
+  test enable, and the timing models carry its arcs.
+
+``signoff/gme_15.toml`` gives **SIGNOFF OPEN**: 30 checks pass, ``frozen`` among them (ports, pins, pin
+order, outline and the M8 and M9 grid equal release 1.2's routed DEF), and the rtl check is open on a
+'tool:' row in ``signoff/pending``, the same fallback as release 1.3.1's on this layout (28 registers
+of ``u_detector.u_fast``; ``make r15-eqcheck`` stands in; plan, Sign-off of release 1.5). Run 023_r15:
+setup +13.7 ps at SS, hold +8.3 ps at FF, 52.70% utilization, 0% SLVT, 1.35% static IR drop, port
+registers within 15.2 ps of the mean clock arrival, and a mean insertion delay of 304.5 ps at SS and
+182.3 ps at FF against release 1.2's 296.7 and 178.4 ps. From ``scan_en`` the worst setup is +1,641 ps
+at SS and the worst hold +30.6 ps at FF. Its abstract and models give release 1.2's pins and buses,
+and every own check passes. Releases 1.2, 1.3.1, 1.4 and 2.0 are unchanged (routed DEF MD5
+35467e01453c, 238b91736e18, bbc9b5c649fa and 93bebac89614) and keep release 1.3's function (1.2: its
+own) and ``scan_en`` untimed.
+
+======================================  ==========================  ==========================
+Figure                                  Release 1.5 (run 023_r15)   Release 1.4 (run 021_r14)
+======================================  ==========================  ==========================
+Function                                with the bank-hold mends    release 1.3's
+``scan_en``                             timed in ``shift``          untimed
+Setup slack, SS, func                   +13.7 ps                    +28.2 ps
+Hold slack, SS / TT / FF                +27.1 / +15.4 / +8.3 ps     +27.9 / +15.4 / +8.2 ps
+Synthesized cells, registers            75,110, 24,153              75,193, 24,152
+Placed cells                            81,641                      81,649
+Utilization                             52.70%                      52.74%
+Power at TT, workload, 833 ps           32.71 mW                    33.00 mW
+IR drop                                 1.35%                       1.39%
+Mean insertion, SS / FF                 304.5 / 182.3 ps            288.7 / 179.6 ps
+rtl check                               open, 'tool:'               7 of 7 items
+Cycles a block (workload, ready low)    65.7, 65.7                  65.7, 65.7
+======================================  ==========================  ==========================
+
 Release 1.4
 -----------
 
@@ -325,6 +373,24 @@ Open items and weaknesses
 Every release's open items and the weaknesses found by probes, reviews or reasoning, in full (the
 README gives one line each).
 
+- Release 1.5's rtl check falls back on its layout (open, 'tool:'), with the same 28 registers of
+  ``u_detector.u_fast`` as release 1.3.1's; the first layout of the same netlist passed it, and the
+  release layout was chosen for the insertion delay (plan, Sign-off of release 1.5). A scratch variant
+  with that unit's register arrays written as vectors, laid out anew, passed the check on its first
+  read, so it does not show the vectors mending the fallback; it is not part of the release.
+- Release 1.5's mean insertion delay lies 7.8 ps above release 1.2's at SS and 3.9 ps at FF, 2.2 and
+  1.1 ps inside the plan's bounds; with the default tree settings the same netlist missed them, so
+  a new layout must be measured again (plan, Release 1.5, Layout). Its worst setup path is now the
+  ``m_axis_tready`` port path (+13.7 ps), whose register clocks 46.5 ps before the reference's late
+  arrival.
+- Releases 1.2 to 1.4 and 2.0 keep the front-end faults that release 1.5 mends: a frame whose last
+  luma row is lost or never sent stalls the input at the next ``CONFIG`` for its bank, and a tag's
+  packets after its ``FRAME_END`` can meet the bank's next tag. They hold ``scan_en`` in both modes,
+  so no path from it is timed and their models carry no arc for it. Release 2.0 is not laid out again
+  with the mends.
+- Release 1.5's models are checked against the block at the functional period, where ``scan_en``'s
+  setup slack is negative in both (-249.3 ps at SS), since the port is timed only at the shift clock.
+
 - Release 1.4's mean insertion delay at SS is 288.7 ps, 8.0 ps under release 1.2's 296.7 ps and 2 ps
   inside the plan's bound; a top balanced to release 1.2 sees its interface paths at SS shifted by
   that much (integration notes, Release 1.4). At FF the shift is 1.2 ps.
@@ -385,8 +451,9 @@ README gives one line each).
 Make targets
 ------------
 
-The everyday targets stand in the README; this is the full list. ``make r14-TARGET`` and ``make
-lc-TARGET`` make any target below with release 1.4's or release 2.0's settings.
+The everyday targets stand in the README; this is the full list. ``make r15-TARGET``, ``make
+r14-TARGET`` and ``make lc-TARGET`` make any target below with release 1.5's, release 1.4's or release
+2.0's settings.
 
 .. list-table::
    :header-rows: 1
@@ -462,5 +529,17 @@ lc-TARGET`` make any target below with release 1.4's or release 2.0's settings.
      - the picture of release 1.4's routed layout
    * - ``make r14-signoff``
      - release 1.4's sign-off and own checks, after its start and reference
+   * - ``make r15-src``, ``make r15-test``
+     - release 1.5's sources (release 1.3's copy with ``eco/bank_release.patch``) in ``build/r15/src``; the model's tests and sign-off's lock, design and bench on them
+   * - ``make r15-start-check``, ``make r15-reference``, ``make r15-signoff-references``
+     - as release 1.4's, for release 1.5 (``flow/references_15.txt``; ``R15_REFERENCE_SIGNOFF`` names the sign-off folder read)
+   * - ``make r15-abstract-check``, ``make r15-insertion-check``, ``make r15-insertion-check-try``, ``make r15-utilization-try``
+     - release 1.5's abstract and models against release 1.2's, its insertion delay against release 1.2's and release 1.1's, its placed utilization against the band
+   * - ``make r15-src-formal``
+     - the warp sequencer's properties on release 1.5's sources
+   * - ``make r15-commit-views``, ``make doc/layout_r15.png``
+     - release 1.5's views written and copied into ``views/r15/``; the picture of its routed layout
+   * - ``make r15-signoff``
+     - release 1.5's sign-off and own checks, after its start and reference
    * - ``make signoff``
-     - every result from a clean checkout to GDS and the released views, then the whole sign-off, the own scripts, the equivalence check and the views, then ``make eco-signoff``, ``make lc-signoff`` and ``make r14-signoff``; ``SIGNOFF_FLAGS=--record`` records the figures of releases 1.2, 2.0 and 1.4, ``ECO_SIGNOFF_FLAGS=--record`` those of release 1.3
+     - every result from a clean checkout to GDS and the released views, then the whole sign-off, the own scripts, the equivalence check and the views, then ``make eco-signoff``, ``make lc-signoff``, ``make r14-signoff`` and ``make r15-signoff``; ``SIGNOFF_FLAGS=--record`` records the figures of releases 1.2, 2.0, 1.4 and 1.5, ``ECO_SIGNOFF_FLAGS=--record`` those of release 1.3

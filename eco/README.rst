@@ -150,7 +150,7 @@ The RTL change is in ``gme_frontend``: a second hold term for the header-only an
 (``holds_open``: bank valid, its ``FRAME_END`` not yet accepted, the tag equal), the field check of a
 ``CONFIG`` without the ``bank_free`` term, the waiting ``CONFIG``'s abort (``cfg_abort``, into
 ``abort_now``), and the wait of a held ``CONFIG`` that fails the field check. Synthesis of the patched
-copy gives 75,116 cells against 75,193 for release 1.3.
+copy gives 75,110 cells in sign-off's count, against 75,193 for release 1.3.
 
 The run and its checks
 ----------------------

@@ -46,3 +46,123 @@ follows is the next frame's row 0 header in the input buffer; from the frame's o
 
 With 98,295 cycles a 2160p frame with two models takes 17,127,735 cycles, 15.22 ms at 1.125 GHz
 (65.7 frames a second) and 14.27 ms at 833 ps (70.1 frames a second).
+
+The bank-hold mends on the bench
+--------------------------------
+
+The new run ``bank_hold`` (``eco/README.rst``, Bank-hold mends) and the earlier runs were simulated in
+the simulator on scratch file lists (the patched RTL, the SRAM models of the cycle comparison, the
+patched bench), each once:
+
+==============================================  ============================================================
+Front end                                       ``bank_hold``
+==============================================  ============================================================
+release 1.3's (releases 1.3.1, 1.4, 2.0)        BENCH FAIL: stalled for 100,000 cycles at input operation 29
+                                                (CONFIG 62, segment 0)
+only the ``FRAME_END`` mend (``holds_open``)    BENCH FAIL: the same stall
+only the wait's mends (abort, field check)      BENCH FAIL: extra BLOCK packets in segment 4 (the WINDOW
+                                                after FRAME_END 10 taken)
+the abort with the old field check              BENCH FAIL: segment 2, CONFIG 62 with hyps 0 taken (code 5
+                                                for the later CONFIG 62 where code 2 was expected)
+release 1.5's                                   BENCH PASS
+==============================================  ============================================================
+
+Release 1.5's RTL passes the eleven earlier runs too, and the generator writes their files unchanged
+with the new model. The two first versions of the run, ``held_config`` and ``after_frame_end``,
+failed and passed in the same way; sign-off's design check allows at most 12 bench runs, so they were
+joined into ``bank_hold`` (``make r15-test``: lock, design, bench passed).
+
+Layouts
+-------
+
+Synthesis of the patched copy: 75,116 cells in synthesis's count, 75,110 in sign-off's. Both layouts below ran the flow from the netlist to the
+GDS on 8 threads in about two minutes.
+
+The first layout, with release 1.4's settings (routed DEF MD5 6d84e6b292ce, 52.61% utilization),
+passed ``make r15-signoff SIGNOFF_FLAGS=--record`` with SIGNOFF PASS (30 passed, rtl 7 of 7, setup
++37.9 ps at SS, hold +7.8 ps at FF) and every own check but the insertion delay:
+
+.. code-block:: text
+
+   FAIL  ss: mean insertion 323.2 ps, release 1.2's 296.7 ps, difference +26.5 ps (tolerance 10.0 ps)
+   FAIL  ff: mean insertion 193.0 ps, release 1.2's 178.4 ps, difference +14.6 ps (tolerance 5.0 ps)
+
+Its tree had path depth 8 to 9 (release 1.4: 6 to 9) and 338 to 353 ps of latency in the tree
+builder's estimate (release 1.4: 292 to 313); the root's second level was a BUFx12 where release 1.4
+has a BUFx24. Four trial trees from the same placement, each routed and measured with the port-skew
+script on the flow's parasitics, are in the plan (Release 1.5, Layout); at most 100 um between tree
+cells was the only one inside both bounds, and became release 1.5's setting. Its layout (routed DEF
+MD5 1dea20d276fe, the trial's route byte for byte) is the release layout: 52.70% utilization.
+
+Sign-off
+--------
+
+Each run below is a whole run of ``signoff/gme_15.toml`` through ``make r15-signoff``, which first
+makes release 1.2's routed DEF and checks its MD5 (start-check, 35467e01453c) and writes the port
+budget reference into the hand-off constraints. Two partial runs, each in its own output folder, gave
+the effective constraints from which ``make r15-signoff-references`` wrote ``flow/references_15.txt``
+before the views were committed: ``--only timing,crossings`` on the first layout (9 passed) and
+``--only slack`` on the release layout (1 passed).
+
+==========================================  ======================================================
+Run                                         Verdict
+==========================================  ======================================================
+first layout, ``SIGNOFF_FLAGS=--record``    SIGNOFF PASS, 30 passed, rtl 7 of 7; own checks all
+                                            pass but the insertion delay (above); its record rows
+                                            were taken back
+release layout, ``--record``                SIGNOFF FAIL, 29 passed, rtl 5 of 6 (28 registers of
+                                            ``u_detector.u_fast``); wrote 16 rows for ``gme-15``;
+                                            own checks all pass
+``signoff run --only rtl``, release         the same 28 registers (624 s); the check's folder
+layout, own folder                          shows the first read, the read that fails on the SV
+                                            syntax and the second, optimised read
+release layout, plain, with the pending     SIGNOFF OPEN, 30 passed, open: rtl; record 18 of 18;
+row                                         own checks all pass: "sign-off and project checks
+                                            ran, none failed"
+==========================================  ======================================================
+
+``--release`` was not run: an open row fails it. Figures of the release layout (the same in both of
+its whole runs):
+
+==========================================  ==================================
+Figure                                      Value
+==========================================  ==================================
+Setup at SS, func / shift                   +13.7 ps / +787.6 ps
+Hold at SS / TT / FF, both modes            +27.1 / +15.4 / +8.3 ps
+Port registers from the mean arrival        15.2 ps (sign-off)
+Mean insertion delay, SS / FF               304.5 / 182.3 ps (``make r15-insertion-check``)
+Die area (box) / core                       49,618 um2 / 48,660 um2
+Cell area (sign-off, no taps) / wire        14,908 um2 / 569,456 um
+Placed cells                                81,641
+Power at TT on the workload                 32.71 mW
+Static IR drop, VSS / VDD                   1.35% / 1.21%
+Coverage; mutants                           100% of lines and branches; 28 of 30, 18 of 20
+Hand-off check                              8 of 8 figures within 0.50 ps
+Timed endpoints                             126,177 (release 1.4: 100,954, with scan_en held)
+==========================================  ==================================
+
+From ``scan_en``, the layout's timer without its delay for inputs that switch together, on the
+parasitics of sign-off's ``--only slack`` run and with ``constraints/gme_shift_timed.sdc``, one corner
+a session: 25,219 endpoints (24,152 SE pins, 1,067 clock-gate test enables); setup +1,641.1 ps (SE)
+and +1,681.3 ps (test enable) at SS, +1,987.3 and +2,004.9 ps at FF; hold +74.5 and +209.7 ps at SS,
++30.6 and +105.6 ps at FF. The same sessions give sign-off's worst figures over all endpoints
+(+787.6 ps of setup at SS, +8.3 ps of hold at FF). The model check compares the models' ``scan_en``
+arcs with the block at the functional period: -249.3 ps of setup at SS and +72.8 ps of hold in both.
+
+The rtl check's 'tool:' rows
+----------------------------
+
+Release 1.3.1's row was tried again: ``make eco`` rebuilt the ECO's layout (DEF MD5 238b91736e18),
+and ``signoff run signoff/gme_eco.toml --only rtl`` in its own folder reported the same 28 registers
+(548 s, OPEN on the row). Release 1.5's release layout falls back the same way, twice; the first
+layout of the same netlist passed. A scratch variant, not committed, wrote the unit's register arrays
+``excess`` and ``part`` as vectors (75,345 cells, a tree of depth 6 to 9, a new layout): the check
+passed it, 7 of 7 items, on its first read, without the second read, so the variant does not show the
+vectors mending the fallback, and it is not part of the release. The row for release 1.5 stands in
+``signoff/pending`` with these runs.
+
+CI
+--
+
+On commit 1edee0a (release 1.5's settings, before its views were committed) ``.ci/run`` passed all 31
+steps in 18 minutes from a clean clone with an empty HOME, beside a sign-off of release 1.5.

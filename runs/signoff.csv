@@ -31,6 +31,22 @@ gme-14,setup_slack_ns,0.028222
 gme-14,synth_cells,75193
 gme-14,timed_endpoints,100954
 gme-14,wire_length_um,574189
+gme-15,bench_backpressure_block_cycles,65.7
+gme-15,bench_block_cycles,65.7
+gme-15,bench_one_model_block_cycles,67.5
+gme-15,cell_area_um2,14907.7
+gme-15,core_area_um2,48659.9
+gme-15,die_area_um2,49617.6
+gme-15,excepted_endpoints,4
+gme-15,exceptions,3
+gme-15,hold_slack_ns,0.008338
+gme-15,max_delays_ns,0.833
+gme-15,period_ns,0.833
+gme-15,power_mw,32.7147
+gme-15,setup_slack_ns,0.013728
+gme-15,synth_cells,75110
+gme-15,timed_endpoints,126177
+gme-15,wire_length_um,569456
 gme-eco,bench_backpressure_block_cycles,65.7
 gme-eco,bench_block_cycles,65.7
 gme-eco,bench_one_model_block_cycles,67.5

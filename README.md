@@ -5,55 +5,60 @@ six SRAMs, at 833 ps (the 1.2 GHz grade). It finds corners on decimated luma, ma
 the previous frame, fits affine models and scores them by warping 8x8 blocks with the AV1 shear
 filter, bit-exact to the specification. Work enters on a 256-bit AXI4-Stream on the west edge and
 results leave on a 64-bit AXI4-Stream on the south edge. Two macros are offered to the chip:
-release 1.4 (`gme`, 222.75 um box) for the standard cores and release 2.0 (`gme_lc`, 234.7 um box
-with a larger notch) for the large-cache cores, both with release 1.3's function.
+release 1.5 (`gme`, 222.75 um box) for the standard cores, and release 2.0 (`gme_lc`, 234.7 um box
+with a larger notch) for the large-cache cores, which still has release 1.3's function.
 
-![Release 1.4's routed layout](doc/layout_r14.png)
+![Release 1.5's routed layout](doc/layout_r15.png)
 
-Release 1.4's routed layout (run 021_r14, DEF MD5 bbc9b5c649fa), drawn by `make doc/layout_r14.png`:
+Release 1.5's routed layout (run 023_r15, DEF MD5 1dea20d276fe), drawn by `make doc/layout_r15.png`:
 the six SRAMs, the standard cells coloured by unit, the ports; logic between registers is grey.
 
-| Target | Specification | Release 1.4, `gme` (run 021_r14) | Release 2.0, `gme_lc` (run 019_lc) | Check |
+| Target | Specification | Release 1.5, `gme` (run 023_r15) | Release 2.0, `gme_lc` (run 019_lc) | Check |
 |---|---|---|---|---|
-| Setup at SS, 27 ps uncertainty, 5% OCV | >= 0 at 833 ps (`func`), 4.0 ns (`shift`) | +28.2 ps, +790.7 ps | +37.7 ps, +781.0 ps | sign-off slack |
-| Hold at SS, TT, FF, both modes | >= 0 | +27.9, +15.4, +8.2 ps | +27.8, +15.6, +6.9 ps | sign-off slack |
-| Port budgets, drivers, loads | as locked | met | met | sign-off sdc, constrained |
-| Port registers from the mean clock arrival | at most 30 ps | 10.7 ps | 10.7 ps | sign-off clocks |
-| Mean insertion delay, SS / FF | within 10 / 5 ps of release 1.2's 296.7 / 178.4 ps (1.4) | 288.7 / 179.6 ps | 283.2 / 172.7 ps (own slot) | `make r14-insertion-check` |
-| Footprint | release 1.2's ports, pins, order, outline, M8/M9 grid (1.4) | 0 changes; abstract and models equal | own outline | sign-off frozen, `make r14-abstract-check` |
-| Die area | at most 52,213 um2 (1.4), 57,500 (2.0) | 49,618 um2 | 55,084 um2 | sign-off goals |
-| Utilization (cells over area left by macros, halos, notch) | 52.5 to 53.5% | 52.74% | 52.6% | floorplan check |
+| Setup at SS, 27 ps uncertainty, 5% OCV | >= 0 at 833 ps (`func`), 4.0 ns (`shift`) | +13.7 ps, +787.6 ps | +37.7 ps, +781.0 ps | sign-off slack |
+| Hold at SS, TT, FF, both modes | >= 0 | +27.1, +15.4, +8.3 ps | +27.8, +15.6, +6.9 ps | sign-off slack |
+| Port budgets, drivers, loads | as locked, every port | met; `scan_en` timed in `shift` (+1,641 ps setup at SS, +30.6 ps hold at FF) | met but `scan_en`, which is held in both modes and timed in none | sign-off sdc, constrained, slack |
+| Port registers from the mean clock arrival | at most 30 ps | 15.2 ps | 10.7 ps | sign-off clocks |
+| Mean insertion delay, SS / FF | within 10 / 5 ps of release 1.2's 296.7 / 178.4 ps (standard slot) | 304.5 / 182.3 ps | 283.2 / 172.7 ps (own slot) | `make r15-insertion-check` |
+| Footprint | release 1.2's ports, pins, order, outline, M8/M9 grid (standard slot) | 0 changes; abstract and models equal | own outline | sign-off frozen, `make r15-abstract-check` |
+| Die area | at most 52,213 um2 (standard), 57,500 (2.0) | 49,618 um2 | 55,084 um2 | sign-off goals |
+| Utilization (cells over area left by macros, halos, notch) | 52.5 to 53.5% | 52.70% | 52.6% | floorplan check |
 | SLVT share | at most 25% | 0% | 0% | `make vt-share` |
-| Static IR drop per rail, TT | at most 3% | 1.39% VSS, 1.19% VDD | 2.43% VSS, 1.20% VDD | sign-off ir |
-| Power at TT on the workload | stated | 33.00 mW | 32.81 mW | sign-off power |
+| Static IR drop per rail, TT | at most 3% | 1.35% VSS, 1.21% VDD | 2.43% VSS, 1.20% VDD | sign-off ir |
+| Power at TT on the workload | stated | 32.71 mW | 32.81 mW | sign-off power |
 | Cycles a block, ready high / low on 10% | at most 70 / 72 | 65.7 / 65.7 | 65.7 / 65.7 | bench |
-| Cells | at most 162,000 | 75,193 synthesized, 81,649 placed | 75,193, 81,186 | sign-off size |
-| RTL against final netlist | every register | 7 of 7 items | 7 of 7 items | sign-off rtl |
+| Cells | at most 162,000 | 75,110 synthesized, 81,641 placed | 75,193, 81,186 | sign-off size |
+| RTL against final netlist | every register | open: 'tool:' row, 28 registers of `u_detector.u_fast` (`make r15-eqcheck` proves the netlist equal to the RTL) | 7 of 7 items | sign-off rtl |
 | DRC, LVS, routing | clean | pass | pass | sign-off |
-| Hand-off constraints against sign-off | within 1 ps | 8 of 8 within 0.65 ps | 8 of 8 within 0.25 ps | `make r14-views` |
-| Coverage; mutants | 90%; 85% of 30, 70% of 20 | 100%; 28 of 30, 18 of 20 | the same | sign-off |
+| Hand-off constraints against sign-off | within 1 ps | 8 of 8 within 0.50 ps | 8 of 8 within 0.25 ps | `make r15-views` |
+| Coverage; mutants | 90%; 85% of 30, 70% of 20 | 100%; 28 of 30, 18 of 20 | 100%; 28 of 30, 18 of 20 | sign-off |
 
 ## Status
 
-- Signed off: release 1.4, `signoff/gme_14.toml`, **SIGNOFF PASS** with `frozen` and the rtl check,
-  with `--record` and with `--release` (run 021_r14); release 2.0, `signoff/gme_lc.toml`, SIGNOFF PASS
-  (run 019_lc); release 1.2, `signoff/gme.toml`, SIGNOFF PASS (run 015_release). Release 1.2 stays in
-  the build as release 1.4's footprint reference and the ECO's start, superseded in the chip by 1.4.
-- Open: release 1.3.1 (the ECO, `signoff/gme_eco.toml`) is SIGNOFF OPEN on the rtl check's 'tool:'
-  row in `signoff/pending`, retried in run 021_r14 with the same result; `make eco-eqcheck` stands
-  in (release notes, Release 1.3.1; plan, The rtl check on the ECO).
-- Release 1.4 is commit cb2a453. `make signoff` from a clean checkout of it ran all four
-  configurations and every own check and ended with no failure in 158 minutes (run 022_release):
-  1.2 PASS, 1.3.1 OPEN on its 'tool:' row alone, 2.0 PASS, 1.4 PASS.
-- Figures come from run 021_r14 (release 1.4; the same in run 022_release on commit cb2a453) and run
-  019_lc (release 2.0, commit 9a0aa48).
+- Release 1.5, `signoff/gme_15.toml`: **SIGNOFF OPEN**, 30 checks passed, `frozen` among them, and
+  the rtl check open on a 'tool:' row in `signoff/pending`: on this layout the check falls back as on
+  release 1.3.1's netlist (the first layout of the same netlist passed it; the release layout was
+  kept for the slot's insertion delay). `make r15-eqcheck` stands in. Every own check passes (run
+  023_r15).
+- Signed off: release 2.0, `signoff/gme_lc.toml`, SIGNOFF PASS (run 019_lc); release 1.4,
+  `signoff/gme_14.toml`, SIGNOFF PASS (run 021_r14); release 1.2, `signoff/gme.toml`, SIGNOFF PASS
+  (run 015_release). Release 1.5 replaces 1.4 in the standard slot; 1.2 stays its footprint
+  reference and the ECO's start.
+- Open: release 1.3.1 (the ECO, `signoff/gme_eco.toml`) is SIGNOFF OPEN on the same check's 'tool:'
+  row, retried in run 023_r15 with the same result; `make eco-eqcheck` stands in.
+- Open: releases 1.2 to 1.4 and 2.0 have the front-end faults that release 1.5 mends (a lost last
+  luma row stalls the input until reset; a tag's packets after its FRAME_END reach the bank's next
+  tag) and time `scan_en` in no mode; release 2.0 is not laid out again with the mends.
+- Release 1.5 is the commit that adds `views/r15`; figures come from run 023_r15 (release 1.5) and
+  run 019_lc (release 2.0, commit 9a0aa48).
 
 Weaknesses, each with its detail:
-- Release 1.4's mean insertion at SS is 8.0 ps under release 1.2's, 2 ps inside its bound; the top
-  sees it on its interface at SS (integration notes, Release 1.4).
-- The rtl check falls back on some layouts of release 1.3's netlist (one of five in run 019_lc); it
-  passes on releases 1.4 and 2.0 as laid out, and any new layout must pass it again (plan, The rtl
-  check on the ECO).
+- Release 1.5's insertion delay sits 7.8 ps above release 1.2's at SS and 3.9 ps at FF, 2.2 and 1.1
+  ps inside the bounds; a new layout of the same netlist with the default tree settings missed them
+  (plan, Release 1.5, Layout). The top sees the shift on its interface paths.
+- The rtl check falls back on some layouts of release 1.3's and release 1.5's netlists (one of five
+  in run 019_lc, one of two in run 023_r15, release 1.5's release layout among them); it passes on
+  releases 1.4 and 2.0 as laid out (plan, The rtl check on the ECO; Sign-off of release 1.5).
 - The SRAMs have only a typical timing view and placeholder power, replaced by the specified
   figures; SRAM paths, power, IR drop and the models carry that estimate (plan, Memories).
 - Release 2.0's units are placed without regions, and its IR drop (2.43%) is nearer the bar
@@ -77,18 +82,20 @@ installed on the build machine, and the Python package python-sat (`pip install 
 |---|---|
 | `make test` | the test command: `signoff run signoff/gme.toml --only lock,design,bench,coverage,mutants` |
 | `make synth`, `make place`, `make layout` | synthesis, the flow through placement, the flow to GDS (release 1.2) |
-| `make r14-TARGET`, `make lc-TARGET` | TARGET for release 1.4 (`build/r14`) or release 2.0 (`build/lc`) |
+| `make r15-TARGET`, `make r14-TARGET`, `make lc-TARGET` | TARGET for release 1.5 (`build/r15`), 1.4 (`build/r14`) or 2.0 (`build/lc`) |
+| `make r15-src`, `make r15-test` | release 1.5's patched sources; their model tests and sign-off's bench (the `bank_hold` run among them) |
 | `make check-floorplan`, `make early` | the floorplan check and sign-off's early checks on the placed design |
 | `make eqcheck`, `make xsim`, `make formal` | equivalence against the RTL, reset X simulation, sequencer properties |
-| `make r14-views`, `make r14-commit-views` | release 1.4's hand-off views and checks, and their copy into `views/r14` |
-| `make r14-signoff` | release 1.4's sign-off and own checks (`SIGNOFF_FLAGS=--record` records) |
-| `make signoff` | every result from a clean checkout, then the sign-off and own checks of releases 1.2, 1.3.1, 2.0 and 1.4 |
+| `make r15-views`, `make r15-commit-views` | release 1.5's hand-off views and checks, and their copy into `views/r15` |
+| `make r15-signoff` | release 1.5's sign-off and own checks (`SIGNOFF_FLAGS=--record` records) |
+| `make signoff` | every result from a clean checkout, then the sign-off and own checks of releases 1.2, 1.3.1, 2.0, 1.4 and 1.5 |
 
 CI (`.ci/run`) runs the model's self-checks, `make test`, release 1.2's flow through placement with
 its floorplan check, early sign-off, equivalence, reset X and properties, the ECO's tests and cycle
-comparison, and the flows of releases 2.0 and 1.4 through placement side by side with their floorplan
-checks, early sign-offs and the tries that see their own checks fail on bad input. On commit cb2a453 it passed all 24 steps
-in 14 minutes from a clean clone with an empty HOME, beside the clean run (run 022_release).
+comparison, release 1.5's sources with their model tests and bench, and the flows of releases 2.0,
+1.4 and 1.5 through placement side by side with their floorplan checks, early sign-offs and the
+tries that see their own checks fail on bad input. On commit 1edee0a it passed all 31 steps in 18 minutes from a clean clone with an empty HOME,
+beside a sign-off (run 023_r15).
 
 ## Layout of the repository
 
@@ -101,6 +108,6 @@ in 14 minutes from a clean clone with an empty HOME, beside the clean run (run 0
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | the sign-off configurations, the locked limits and the list of open items |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `views/` | released views of release 1.2 (`views/`), 1.3.1 (`eco/`), 2.0 (`lc/`) and 1.4 (`r14/`) |
-| `eco/` | release 1.3's change as a patch on the sources |
+| `views/` | released views of release 1.2 (`views/`), 1.3.1 (`eco/`), 2.0 (`lc/`), 1.4 (`r14/`) and 1.5 (`r15/`) |
+| `eco/` | release 1.3's and release 1.5's changes as patches on the sources |
 | `tools/` | everything tied to the tools (`tools/README.rst`) |
