@@ -12,7 +12,7 @@ Speed grades
 =======  ============  ==========  ==================================================
 Release  Commit        ``clk``     Use
 =======  ============  ==========  ==================================================
-1.5      (views/r15)   833 ps      standard slot: 1.4 with the bank-hold mends, ``scan_en`` timed
+1.5      453089f       833 ps      standard slot: 1.4 with the bank-hold mends, ``scan_en`` timed
 1.4      cb2a453       833 ps      standard slot: 1.3's function in a new layout
 2.0      9a0aa48       833 ps      ``gme_lc``: 1.3's function on the large-cache outline
 1.3      085b027       833 ps      1.2 GHz grade with ``min_inliers``, an ECO of 1.2

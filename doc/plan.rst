@@ -1443,7 +1443,9 @@ changed to get past the check (design review, P3). Sign-off's equiv proves the
 final netlist equal to the synthesized one, and ``make r15-eqcheck`` proves it
 equal to release 1.5's patched RTL. ``--record`` wrote release 1.5's rows in
 ``runs/signoff.csv``, and a plain run held the figures to them (record 18 of 18);
-``--release`` is not run, since an open row fails it.
+``--release`` is not run, since an open row fails it. A clean checkout of the
+release commit 453089f rebuilt the same layout (DEF MD5 1dea20d276fe) and gave the
+same verdict with every own check passing (run 023_r15).
 
 Release 1.5's own checks (``make r15-signoff``) all pass: release 1.4's on
 release 1.5's sources and layout, that is the floorplan check at the end with

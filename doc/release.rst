@@ -4,7 +4,7 @@ Brezno-GME releases
 Release 1.5
 -----------
 
-Release 1.5 of Brezno-GME is commit the commit that adds ``views/r15``: release 1.4's function with three mends at the ports
+Release 1.5 of Brezno-GME is commit 453089f: release 1.4's function with three mends at the ports
 and ``scan_en`` timed in sign-off, laid out anew on release 1.2's outline, macro plan, pin plan, grid
 and feed points at 833 ps, as the standard cores' replacement for release 1.4 in the same slot (plan,
 Release 1.5: bank-hold mends and scan_en timed). The cell is ``gme`` in every view; the views are
@@ -28,7 +28,10 @@ setup +13.7 ps at SS, hold +8.3 ps at FF, 52.70% utilization, 0% SLVT, 1.35% sta
 registers within 15.2 ps of the mean clock arrival, and a mean insertion delay of 304.5 ps at SS and
 182.3 ps at FF against release 1.2's 296.7 and 178.4 ps. From ``scan_en`` the worst setup is +1,641 ps
 at SS and the worst hold +30.6 ps at FF. Its abstract and models give release 1.2's pins and buses,
-and every own check passes. Releases 1.2, 1.3.1, 1.4 and 2.0 are unchanged (routed DEF MD5
+and every own check passes. One ``make r15-signoff`` from a clean checkout of the release commit
+rebuilt release 1.2's start and release 1.5's layout byte for byte (DEF MD5 1dea20d276fe) and gave the
+same verdict, every own check passing; CI passed 31 of 31 steps on it in 15 minutes. Releases 1.2,
+1.3.1, 1.4 and 2.0 are unchanged (routed DEF MD5
 35467e01453c, 238b91736e18, bbc9b5c649fa and 93bebac89614) and keep release 1.3's function (1.2: its
 own) and ``scan_en`` untimed.
 

@@ -161,8 +161,16 @@ passed it, 7 of 7 items, on its first read, without the second read, so the vari
 vectors mending the fallback, and it is not part of the release. The row for release 1.5 stands in
 ``signoff/pending`` with these runs.
 
-CI
---
+Clean run and CI
+----------------
 
-On commit 1edee0a (release 1.5's settings, before its views were committed) ``.ci/run`` passed all 31
-steps in 18 minutes from a clean clone with an empty HOME, beside a sign-off of release 1.5.
+Commit 453089f was cloned into an empty folder, with ``build`` an empty folder beside it, and ``make
+r15-signoff`` was run once on 2026-12-27 from 11:02 to 11:41 (8 threads, beside CI for its first 15
+minutes). It built release 1.2's layout and checked its MD5 (35467e01453c), then release 1.5's sources,
+synthesis and layout, which came out with the release layout's routed DEF MD5 (1dea20d276fe), and
+signed it off: SIGNOFF OPEN, 30 passed, open: rtl (the 'tool:' row), record 18 of 18; every own check
+passed ("sign-off and project checks ran, none failed").
+
+``.ci/run`` passed all 31 steps on commit 1edee0a (release 1.5's settings, before its views were
+committed) in 18 minutes and on commit 453089f in 15 minutes, each from a clean clone with an empty
+HOME and beside a sign-off.

@@ -49,8 +49,8 @@ the six SRAMs, the standard cells coloured by unit, the ports; logic between reg
 - Open: releases 1.2 to 1.4 and 2.0 have the front-end faults that release 1.5 mends (a lost last
   luma row stalls the input until reset; a tag's packets after its FRAME_END reach the bank's next
   tag) and time `scan_en` in no mode; release 2.0 is not laid out again with the mends.
-- Release 1.5 is the commit that adds `views/r15`; figures come from run 023_r15 (release 1.5) and
-  run 019_lc (release 2.0, commit 9a0aa48).
+- Release 1.5 is commit 453089f; figures come from run 023_r15 (release 1.5; the same in its clean
+  run of `make r15-signoff` on 453089f) and run 019_lc (release 2.0, commit 9a0aa48).
 
 Weaknesses, each with its detail:
 - Release 1.5's insertion delay sits 7.8 ps above release 1.2's at SS and 3.9 ps at FF, 2.2 and 1.1
@@ -94,7 +94,7 @@ CI (`.ci/run`) runs the model's self-checks, `make test`, release 1.2's flow thr
 its floorplan check, early sign-off, equivalence, reset X and properties, the ECO's tests and cycle
 comparison, release 1.5's sources with their model tests and bench, and the flows of releases 2.0,
 1.4 and 1.5 through placement side by side with their floorplan checks, early sign-offs and the
-tries that see their own checks fail on bad input. On commit 1edee0a it passed all 31 steps in 18 minutes from a clean clone with an empty HOME,
+tries that see their own checks fail on bad input. On commit 453089f it passed all 31 steps in 15 minutes from a clean clone with an empty HOME,
 beside a sign-off (run 023_r15).
 
 ## Layout of the repository
