@@ -428,10 +428,10 @@ Findings on release 1.4 at its ports and in its sign-off, each mended in release
        ``CONFIG`` takes the bank uses that tag's ``w_dist``, frame size and
        ``model_cost``, and its sums reach the next tag's GAIN.
      - high
-     - After ``FRAME_END`` the bank holds the tag only for the rows of its luma
-       frame in progress: ``MODEL``, ``SOURCE``, ``WINDOW`` and ``FRAME_END`` of
-       the tag are code 2, so every pass of a tag precedes the completion that
-       frees its bank.
+     - At ``FRAME_END`` the bank stops holding the tag for its ``MODEL``,
+       ``SOURCE``, ``WINDOW`` and ``FRAME_END`` packets, which are code 2
+       (interface notes, FRAME_END), so every pass of a tag precedes the
+       completion that frees its bank.
      - ``bank_hold`` segments 4 to 6; a scratch front end with only the wait's
        mends fails segment 4
    * - Q4

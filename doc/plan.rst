@@ -1311,11 +1311,12 @@ The mends
   until reset.
 * A ``CONFIG`` that waited gets its field check once the bank is free, so the
   order "the hold, code 5, code 2" holds for it.
-* After a tag's ``FRAME_END`` its bank holds the tag only for the rows of its luma
-  frame in progress (and against a ``CONFIG`` of the tag): ``MODEL``, ``SOURCE``,
-  ``WINDOW`` and ``FRAME_END`` packets of the tag are code 2. Every pass and
-  ``FRAME_END`` of a tag then reaches the warp evaluator ahead of the
-  ``FRAME_END`` whose completion frees the bank, so the warp evaluator never reads
+* At a tag's ``FRAME_END`` its bank stops holding the tag for its ``MODEL``,
+  ``SOURCE``, ``WINDOW`` and ``FRAME_END`` packets, which are code 2 from then on,
+  and for its rows and every ``CONFIG`` when the tag's luma frame in progress ends
+  or aborts (interface notes, FRAME_END). Every pass and ``FRAME_END`` of a tag
+  then reaches the warp evaluator ahead of the ``FRAME_END`` whose completion
+  frees the bank, so the warp evaluator never reads
   a bank's ``w_dist``, frame size or ``model_cost`` for a pass or GAIN of the
   previous tag, and the per-bank sums that a GAIN clears hold only the bank's
   own tag. The interface notes left open whether a host may send such packets;

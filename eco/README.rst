@@ -137,10 +137,10 @@ The rules
   without a model), taken from the waiting state once the luma path and the load stream are empty.
 * A ``CONFIG`` that waited is checked once the bank is free: the field check (code 2) now runs whether
   or not the bank was free at the check, so the order "the hold, code 5, code 2" holds for it too.
-* Once a tag's ``FRAME_END`` is accepted, its bank holds the tag only for the rows of the tag's luma
-  frame in progress (and against a ``CONFIG`` of the tag, code 5, until that frame ends). ``MODEL``,
-  ``SOURCE``, ``WINDOW`` and ``FRAME_END`` packets of the tag are code 2 from then on, as they already
-  were once the luma had ended. So every pass and ``FRAME_END`` of a tag reaches the warp evaluator ahead
+* At a tag's ``FRAME_END`` its bank stops holding the tag for its ``MODEL``, ``SOURCE``, ``WINDOW`` and
+  ``FRAME_END`` packets, which are code 2 from then on, as they already were once the luma had ended,
+  and for its rows and every ``CONFIG`` when the tag's luma frame in progress ends or aborts (interface
+  notes, FRAME_END). So every pass and ``FRAME_END`` of a tag reaches the warp evaluator ahead
   of the ``FRAME_END`` whose completion frees the bank, and no pass, gain or configuration read of one
   tag meets the bank's next tag. Before the change such packets were taken, their passes could still be
   queued when a new ``CONFIG`` took the bank (their later blocks and the GAIN then used the new tag's
