@@ -4,12 +4,13 @@
 LC_VARIANT     := flow/variant_lc.mk
 LC_MAKE         = $(MAKE) --no-print-directory LAYOUT_VARIANT=$(LC_VARIANT)
 LC_SIGNOFF_LOG := build/lc/layout/signoff.log
+LC_CONFIG      := signoff/gme_lc.toml
 
-lc-%: eco-src FORCE
+lc-%: r15-src FORCE
 	$(LC_MAKE) $*
 
 ifndef LAYOUT_VARIANT
-doc/layout_lc.png: eco-src FORCE
+doc/layout_lc.png: r15-src FORCE
 	$(LC_MAKE) $@
 endif
 
@@ -93,7 +94,7 @@ endif
 
 # The renamed views for release, committed to views/lc/, where sign-off holds them equal to a fresh build
 .PHONY: lc-commit-views
-lc-commit-views: eco-src
+lc-commit-views: r15-src
 	$(LC_MAKE) renamed-views
 	@mkdir -p views/lc
 	cp $(addprefix build/lc/release/,gme_lc.lef gme_lc_ss.lib gme_lc_ff.lib gme_lc_func.sdc gme_lc_shift.sdc) views/lc/
@@ -145,3 +146,30 @@ feed-points-try: $(LAYOUT_DIR)/3_place.def
 	done
 	@echo "feed-points-try: PASS (the floorplan check fails on a point in the notch and on one off its strap)"
 endif
+
+# THE BANK-HOLD RUN ON RELEASE 2.0'S EARLIER SOURCES
+# The bench run bank_hold must fail on release 2.0's sources before the bank-hold mends, which are release
+# 1.3's patched copy (make eco-src): a scratch copy of release 1.5's sources takes release 1.3's RTL in
+# place of its own, keeps release 1.5's bench and cases, and sign-off's bench runs bank_hold alone on it
+# under release 2.0's configuration. The run must fail with the bench's own message.
+LC_HOLD_TRY_DIR := build/lc/bank_hold_try
+LC_HOLD_TRY_LOG := $(LC_HOLD_TRY_DIR)/signoff/bench/run.test=bank_hold.log
+
+.PHONY: lc-bank-hold-try
+lc-bank-hold-try: r15-src eco-src $(MACRO_LIBS)
+	@rm -rf $(LC_HOLD_TRY_DIR) && mkdir -p $(LC_HOLD_TRY_DIR)
+	cp -r build/r15/src $(LC_HOLD_TRY_DIR)/src
+	rm -rf $(LC_HOLD_TRY_DIR)/src/rtl && cp -r build/eco/src/rtl $(LC_HOLD_TRY_DIR)/src/rtl
+	@if diff -rq build/r15/src/rtl $(LC_HOLD_TRY_DIR)/src/rtl > /dev/null; then \
+	  echo "lc-bank-hold-try: the scratch copy's RTL is release 1.5's"; exit 1; fi
+	python3 scripts/eco_design.py $(LC_HOLD_TRY_DIR)/src/design.json --prefix $(LC_HOLD_TRY_DIR)/src \
+	  --out $(LC_HOLD_TRY_DIR)/design.json
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["plusargs"] = ["+test=bank_hold"]; \
+	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $(LC_HOLD_TRY_DIR)/design.json
+	sed 's|^design = .*|design = "$(LC_HOLD_TRY_DIR)/design.json"|' $(LC_CONFIG) > $(LC_HOLD_TRY_DIR)/gme_lc.toml
+	@if $(SIGNOFF) run $(LC_HOLD_TRY_DIR)/gme_lc.toml --only lock,design,bench --out $(LC_HOLD_TRY_DIR)/signoff \
+	  > $(LC_HOLD_TRY_DIR)/signoff.log 2>&1; then \
+	  echo "lc-bank-hold-try: the bench passed bank_hold on release 2.0's earlier sources"; exit 1; fi
+	@test -s '$(LC_HOLD_TRY_LOG)' || { echo "lc-bank-hold-try: no log of the bank_hold run"; tail -20 $(LC_HOLD_TRY_DIR)/signoff.log; exit 1; }
+	@grep 'BENCH FAIL' '$(LC_HOLD_TRY_LOG)' || { echo "lc-bank-hold-try: bank_hold did not fail in the bench"; exit 1; }
+	@echo "lc-bank-hold-try: PASS (bank_hold fails on release 2.0's sources before the mends, as it must)"

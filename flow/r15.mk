@@ -40,10 +40,30 @@ doc/layout_r15.png: r15-src FORCE
 	$(R15_MAKE) $@
 endif
 
-ifeq ($(LAYOUT_VARIANT),$(R15_VARIANT))
+# Release 1.5's sources are read by release 1.5 and by release 2.0 (flow/variant_lc.mk)
+ifneq ($(filter $(R15_VARIANT) $(LC_VARIANT),$(LAYOUT_VARIANT)),)
 # The patched sources are written together with the copy's design description
 $(RTL_FILES) $(XSIM_DESIGN): $(R15_SRC)/design.json
 	@test -f $@
+
+# SEQUENCER PROPERTIES ON RELEASE 1.5'S SOURCES
+# In the folder beside the variant's synthesis (build/r15/formal, build/lc/formal)
+SRC_FORMAL_DIR := $(patsubst %/synth,%/formal,$(SYNTH_DIR))
+
+.PHONY: src-formal
+src-formal: $(SRC_FORMAL_DIR)/warp_seq_reloads.passed
+
+$(SRC_FORMAL_DIR)/warp_seq_reloads.passed: tb/formal/warp_seq_reloads.sby tb/formal/warp_seq_reloads.sv $(R15_SRC)/design.json
+	@mkdir -p $(SRC_FORMAL_DIR)
+	@rm -f $@
+	sed 's|^rtl/|$(R15_SRC)/rtl/|' $< > $(SRC_FORMAL_DIR)/warp_seq_reloads.sby
+	sby -f --prefix $(SRC_FORMAL_DIR)/warp_seq_reloads $(SRC_FORMAL_DIR)/warp_seq_reloads.sby \
+	  > $(SRC_FORMAL_DIR)/warp_seq_reloads.log 2>&1 || { tail -20 $(SRC_FORMAL_DIR)/warp_seq_reloads.log; exit 1; }
+	grep -q PASS $(SRC_FORMAL_DIR)/warp_seq_reloads_prove/status && grep -q PASS $(SRC_FORMAL_DIR)/warp_seq_reloads_cover/status
+	touch $@
+endif
+
+ifeq ($(LAYOUT_VARIANT),$(R15_VARIANT))
 
 # START
 # As for release 1.4 (flow/r14.mk): sign-off's [frozen] table compares release 1.5 with release 1.2's routed
@@ -135,20 +155,6 @@ utilization-try: $(LAYOUT_DIR)/3_place.def
 	  || { echo "utilization-try: no failure on the lower bound"; exit 1; }
 	@echo "utilization-try: PASS (the final check fails on the placed figure, below the band)"
 
-# SEQUENCER PROPERTIES ON RELEASE 1.5'S SOURCES
-SRC_FORMAL_DIR := build/r15/formal
-
-.PHONY: src-formal
-src-formal: $(SRC_FORMAL_DIR)/warp_seq_reloads.passed
-
-$(SRC_FORMAL_DIR)/warp_seq_reloads.passed: tb/formal/warp_seq_reloads.sby tb/formal/warp_seq_reloads.sv $(R15_SRC)/design.json
-	@mkdir -p $(SRC_FORMAL_DIR)
-	@rm -f $@
-	sed 's|^rtl/|$(R15_SRC)/rtl/|' $< > $(SRC_FORMAL_DIR)/warp_seq_reloads.sby
-	sby -f --prefix $(SRC_FORMAL_DIR)/warp_seq_reloads $(SRC_FORMAL_DIR)/warp_seq_reloads.sby \
-	  > $(SRC_FORMAL_DIR)/warp_seq_reloads.log 2>&1 || { tail -20 $(SRC_FORMAL_DIR)/warp_seq_reloads.log; exit 1; }
-	grep -q PASS $(SRC_FORMAL_DIR)/warp_seq_reloads_prove/status && grep -q PASS $(SRC_FORMAL_DIR)/warp_seq_reloads_cover/status
-	touch $@
 endif
 
 # SIGN-OFF'S REFERENCES

@@ -8,11 +8,11 @@
 RTL_FILES   := $(addprefix build/eco/src/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 XSIM_DESIGN := build/eco/design.json
 
-# Synthesis: of the same sources with the same settings as the derivative's, whose inputs hold nothing of
-# the outline. Where the two stamps are byte-identical and the derivative's netlist is current, its
+# Synthesis: of the same sources with the same settings as the ECO's (make eco-synth), whose inputs hold
+# nothing of the outline. Where the two stamps are byte-identical and the ECO's netlist is current, its
 # results are taken (SYNTH_REUSE_DIR in the Makefile); otherwise release 1.4 synthesizes on its own.
 SYNTH_DIR       := build/r14/synth
-SYNTH_REUSE_DIR := build/lc/synth
+SYNTH_REUSE_DIR := build/eco/synth
 LAYOUT_NETLIST  := build/r14/synth/gme.v
 
 # Build folders and sign-off

@@ -4,9 +4,10 @@
 # are the frozen design's; these settings give the derivative its own sources, outline, plan, build
 # folders, sign-off configuration and checks. Each name here is set before the flow's own default.
 
-# Sources: release 1.3's, the patched copy that make eco-src writes, with the ECO's design description
-RTL_FILES   := $(addprefix build/eco/src/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-XSIM_DESIGN := build/eco/design.json
+# Sources: release 1.5's, release 1.3's patched copy with eco/bank_release.patch applied on top (make
+# r15-src), with its own design description
+RTL_FILES   := $(addprefix build/r15/src/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+XSIM_DESIGN := build/r15/design.json
 
 # Outline: a square of side S (LC_SIDE, from the sizing runs) with the notch at
 # x 0.50 S to S and y 0.55 S to S
@@ -19,6 +20,10 @@ FLOORPLAN_PLAN     := flow/plan_lc.tcl
 
 # Build folders and sign-off
 SYNTH_DIR      := build/lc/synth
+# Synthesis of the same sources with the same settings as release 1.5's, whose inputs hold nothing of the
+# outline: where the two stamps are byte-identical and release 1.5's netlist is current, its results are
+# taken (SYNTH_REUSE_DIR in the Makefile); otherwise the derivative synthesizes on its own.
+SYNTH_REUSE_DIR := build/r15/synth
 LAYOUT_DIR     := build/lc/layout
 LAYOUT_NETLIST := build/lc/synth/gme.v
 EQCHECK_DIR    := build/lc/eqcheck
@@ -42,7 +47,7 @@ REGION_CHECK            = python3 scripts/region_table.py --lef $(TECH_LEF) $(SC
 
 # The derivative's own checks: the frozen design's, with the patched copy's proof and the views under the
 # cell name gme_lc; no ECO or derivative of its own follows its sign-off.
-PROJECT_CHECKS := check-floorplan-final vt-share eqcheck scan-sim xsim port-skew eco-formal views renamed-views
+PROJECT_CHECKS := check-floorplan-final vt-share eqcheck scan-sim xsim port-skew src-formal views renamed-views
 RELEASE_STAGES :=
 RELEASE_LOGS   :=
 # The views that sign-off holds equal to the committed ones in views/lc/

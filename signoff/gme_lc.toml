@@ -1,10 +1,11 @@
 include = "signoff/gme-lc.limits.toml"
 name = "gme-lc"
-design = "build/eco/design.json"
+design = "build/r15/design.json"
 
-# The large-cache derivative of release 2.0: release 1.3's sources (the patch in eco/ applied to a copy, which
-# make eco-src writes) laid out anew on the larger notch by the flow with the settings of flow/variant_lc.mk.
-# Modes, constraints, scan, macros and crossings are release 1.2's. Sign-off reads the layout under the RTL's
+# The large-cache derivative of release 2.0: release 1.5's sources (release 1.3's patch and eco/bank_release.patch
+# applied to a copy, which make r15-src writes) laid out anew on the larger notch by the flow with the settings of
+# flow/variant_lc.mk. Modes, constraints, scan, macros and crossings are release 1.2's, so scan_en is held in both
+# modes and timed in neither. Sign-off reads the layout under the RTL's
 # module name gme; the hand-off views carry the cell name gme_lc (make lc-renamed-views).
 [vars]
 func_sdc = "constraints/gme_func.sdc"
