@@ -66,16 +66,16 @@ gme-eco,wire_length_um,571380
 gme-lc,bench_backpressure_block_cycles,65.7
 gme-lc,bench_block_cycles,65.7
 gme-lc,bench_one_model_block_cycles,67.5
-gme-lc,cell_area_um2,14901.1
+gme-lc,cell_area_um2,14928.8
 gme-lc,core_area_um2,54054.9
 gme-lc,die_area_um2,55084.1
 gme-lc,excepted_endpoints,4
 gme-lc,exceptions,4
-gme-lc,hold_slack_ns,0.006916
+gme-lc,hold_slack_ns,0.006927
 gme-lc,max_delays_ns,0.833
 gme-lc,period_ns,0.833
-gme-lc,power_mw,32.8081
-gme-lc,setup_slack_ns,0.037735
-gme-lc,synth_cells,75193
-gme-lc,timed_endpoints,100954
-gme-lc,wire_length_um,562490
+gme-lc,power_mw,32.876
+gme-lc,setup_slack_ns,0.030922
+gme-lc,synth_cells,75110
+gme-lc,timed_endpoints,100958
+gme-lc,wire_length_um,560501
