@@ -392,7 +392,9 @@ Findings of the review of the plan of release 1.4, release 1.3's function on rel
 Release 1.5 review
 ------------------
 
-Findings on release 1.4 at its ports and in its sign-off, each mended in release 1.5.
+Findings on release 1.4 at its ports and in its sign-off, each mended in release 1.5. Release 2.0
+reads release 1.5's sources, so Q1 to Q3 are mended there too (run 024_lc); it keeps ``scan_en``
+untimed (Q4 stays open for it).
 
 .. list-table::
    :header-rows: 1
@@ -412,7 +414,8 @@ Findings on release 1.4 at its ports and in its sign-off, each mended in release
      - A ``CONFIG`` that waits for a bank holding another tag aborts that tag's
        luma frame in progress (host rules: no later packet of the tag can come).
      - ``bank_hold`` segments 0 and 1; the run stalls on release 1.3's front end
-       (``eco/README.rst``, run 023_r15)
+       (``eco/README.rst``, run 023_r15) and on release 2.0's earlier sources
+       (``make lc-bank-hold-try``, run 024_lc)
    * - Q2
      - With that abort, a ``CONFIG`` that waited would be written without its field
        check (code 2 ran only when the bank was free at the check).

@@ -14,7 +14,7 @@ Release  Commit        ``clk``     Use
 =======  ============  ==========  ==================================================
 1.5      453089f       833 ps      standard slot: 1.4 with the bank-hold mends, ``scan_en`` timed
 1.4      cb2a453       833 ps      standard slot: 1.3's function in a new layout
-2.0      9a0aa48       833 ps      ``gme_lc``: 1.3's function on the large-cache outline
+2.0      a87c639       833 ps      ``gme_lc``: 1.5's function on the large-cache outline
 1.3      085b027       833 ps      1.2 GHz grade with ``min_inliers``, an ECO of 1.2
 1.2      0aabb31       833 ps      1.2 GHz grade, this note
 1.1      e7218bc       889 ps      1.125 GHz grade, the specification's limit
@@ -390,13 +390,16 @@ Release 2.0: the large-cache derivative ``gme_lc``
 --------------------------------------------------
 
 Release 2.0 is a second macro, ``gme_lc``, for the encoder-core variant with the
-larger reference cache. Its function, ports, port order on each edge, port
-budgets, grade (833 ps in ``func``, scan shift at 4.0 ns), cycles at every port,
-clocking, reset, scan and supply are release 1.3's (release 1.2's RTL with the
-``min_inliers`` field). It is a new layout on a new outline, so it has its own
-views, which a chip library can hold beside release 1.3.1's ``gme``: every view
-names the cell ``gme_lc``. ``make lc-renamed-views`` writes them into
-``build/lc/release``.
+larger reference cache. Its function is release 1.5's (release 1.2's RTL with the
+``min_inliers`` field and the bank-hold mends; release 1.5's section below,
+Function), and so are its interface notes (``doc/interface.rst`` in the copy that
+``make r15-src`` writes). Its ports, port order on each edge, port budgets, grade
+(833 ps in ``func``, scan shift at 4.0 ns), cycles at every port, clocking,
+reset, scan and supply are release 1.2's, with ``scan_en`` held in both modes as
+there: no path from ``scan_en`` is timed, and its models have no arc for it. It
+is a new layout on a new outline, so it has its own views, which a chip library
+can hold beside the standard cores' ``gme``: every view names the cell
+``gme_lc``. ``make lc-renamed-views`` writes them into ``build/lc/release``.
 
 =======================  ============================================================
 View                     Contents
@@ -448,24 +451,28 @@ Supply. ``VDD`` and ``VSS`` are pins on the M9 straps as in release 1.2. The
 grid was judged with 21 VDD and 12 VSS feed points on M9 under each rail's 50 um
 bump array, every site of the L outside the notch, written from the outline
 (release 1.2's two VSS points at (137.5, 137.5) and (187.5, 137.5) lie in the new
-notch); sign-off's ir check read 2.43% (17.0 mV) of static drop on VSS and 1.20%
-on VDD at TT (run 019_lc). A top that feeds the straps more sparsely must judge
+notch); sign-off's ir check read 2.39% (16.8 mV) of static drop on VSS and 1.15%
+on VDD at TT (run 024_lc). A top that feeds the straps more sparsely must judge
 the drop again.
 
 Timing. The reference register of the port budgets in the derivative's
-constraints is ``u_warp.u_load.cmd_wr[2]``, which the constraints' writer picks
-near the tree's mean arrival at SS and FF (the ECO's method of matching sign-off's
-picks was not needed: the constraints read every worst slack within 0.25 ps of
-sign-off's in both modes at SS and FF, run 019_lc). Setup at SS in ``func`` is
-+37.7 ps and hold at FF +6.9 ps in sign-off; port registers lie within 9.7 ps
-(SS) and 8.0 ps (FF) of the tree's mean arrival.
+constraints is ``u_frontend.g_bank[1].body_q[83]``, which the constraints' writer
+picks near the tree's mean arrival at SS and FF (the constraints read every worst
+slack within 0.78 ps of sign-off's in both modes at SS and FF, run 024_lc; at FF
+their hold is 0.59 ps better than sign-off's). Setup at SS in ``func`` is +30.9
+ps and hold at FF +6.9 ps in sign-off; port registers lie within 15.3 ps of the
+tree's mean arrival in sign-off (16.3 ps at SS and 12.1 ps at FF with the flow's
+parasitics). The mean register insertion delay is 284.5 ps at SS and 173.2 ps at
+FF with sign-off's parasitics. The views of this layout replace those of commit
+9a0aa48 (run 019_lc): the abstract is the same, the models, constraints,
+netlist, parasitics and GDS are new, and the top's timing must be run again.
 
 Release 1.4: release 1.3's function in release 1.2's slot
 ---------------------------------------------------------
 
 Release 1.4 replaces release 1.2's macro in the standard cores' slot. It carries
 release 1.3's function (release 1.2's RTL with the ``min_inliers`` field, as
-release 1.3.1 and release 2.0) in a new layout of release 1.2's footprint, and it
+release 1.3.1) in a new layout of release 1.2's footprint, and it
 is signed off, which release 1.3.1 is not. The cell is ``gme`` in every view: the
 integrator swaps the views in ``views/r14`` (``gme.lef``, ``gme_ss.lib``,
 ``gme_ff.lib``, ``gme_func.sdc``, ``gme_shift.sdc``) and the GDS, netlist and

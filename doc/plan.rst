@@ -902,24 +902,27 @@ registers, in a whole sign-off and alone, and the other four pass. They share
 every register name and every function and differ only in placement and in the
 buffers, sizes, pin swaps and Vt that the flow adds. So the fallback follows the
 layout rather than the ECO, and a layout passes or fails the check on differences
-that change no function. The released derivative's layout (234.7 um) passes.
+that change no function. The derivative's release layout at 234.7 um of release
+1.5's netlist (run 024_lc) passes, as its layout of release 1.3's netlist did.
 
 Derivative of release 2.0 (large-cache outline)
 -----------------------------------------------
 
 The chip's second encoder-core variant carries a larger reference cache, whose
 northeast notch takes 0.50 W x 0.45 H of the bounding box instead of 0.40 W x
-0.35 H. The derivative ``gme_lc`` is release 1.3's function (release 1.2's
-frozen RTL with the ``min_inliers`` patch of ``eco/`` applied, the copy that
-``make eco-src`` writes, and the ECO's ``design.json``), with ``H_LANES`` = 2,
-the 833 ps grade in ``func``, scan shift at 4.0 ns, and release 1.2's ports,
-port budgets, drivers, loads, constraints, scan and crossings. It is laid out
-anew by the same flow scripts with the settings of ``flow/variant_lc.mk``
-(``make lc-TARGET`` makes any target with them, in ``build/lc``) and signed off
-with ``signoff/gme_lc.toml``, which includes the locked ``gme-lc`` limits. No RTL
-was edited. Release 1.2's and release 1.3's builds come out byte for byte
-(routed DEF MD5 35467e01453c and 238b91736e18): what differs between the designs
-is in the derivative's own settings file and plan.
+0.35 H. The derivative ``gme_lc`` is release 1.5's function (release 1.2's
+frozen RTL with the ``min_inliers`` patch and the bank-hold mends of ``eco/``
+applied, the copy that ``make r15-src`` writes, and its ``design.json``), with
+``H_LANES`` = 2, the 833 ps grade in ``func``, scan shift at 4.0 ns, and release
+1.2's ports, port budgets, drivers, loads, constraints, scan and crossings; so,
+unlike release 1.5, its ``shift`` mode holds ``scan_en`` by case analysis and
+times no path from it. It is laid out anew by the same flow scripts with the
+settings of ``flow/variant_lc.mk`` (``make lc-TARGET`` makes any target with
+them, in ``build/lc``) and signed off with ``signoff/gme_lc.toml``, which
+includes the locked ``gme-lc`` limits. Its synthesis is release 1.5's netlist
+(the two synthesis stamps are byte-identical, so ``make lc-synth`` takes release
+1.5's results). What differs between the designs is in the derivative's own
+settings file and plan.
 
 Outline and size
 ~~~~~~~~~~~~~~~~
@@ -942,11 +945,13 @@ S (um)    Cells, taps      Free area       Utilization  Setup at SS, the
 234.9     15,017           28,659          52.4%        +7.1
 ========  ===============  ==============  ===========  =====================
 
-At 234.5 um the cells fill 53.02%, over the check's bound; at 234.6 and 234.9
-they fall below 52.5%, since repair moves the cell area by about 140 um2 from one
-box to the next. S is 234.7 um: the box is 55,084 um2 (the goal is at most
-57,500), the L 42,690 um2, and routed cells with taps and ties take 15,041 um2 of
-the 28,577 um2 free, 52.6%.
+These tries carried release 1.3's netlist (75,193 cells). At 234.5 um the cells
+fill 53.02%, over the check's bound; at 234.6 and 234.9 they fall below 52.5%,
+since repair moves the cell area by about 140 um2 from one box to the next. S is
+234.7 um: the box is 55,084 um2 (the goal is at most 57,500) and the L 42,690
+um2. Release 1.5's netlist (75,110 cells) routes at 234.7 um to 15,069 um2 of
+cells with taps and ties over the 28,577 um2 free, 52.73%, with setup at +22.8
+ps in the flow's own route (run 024_lc).
 
 Floorplan
 ~~~~~~~~~
@@ -992,31 +997,31 @@ the data flow place the units. ``scripts/region_table.py`` counts placed
 standard-cell area (taps and ties included) by the region that holds each cell's
 centre. Flat synthesis names only registers into their unit, so a cell without
 a unit takes the unit that most of its neighbours on nets of up to 32 pins have.
-Free area is each region's area less macros and halos. First placement of the
-derivative at S = 234.7 (``build/lc/layout/3_place.def``), against the plan's
-estimates:
+Free area is each region's area less macros and halos. Placement of the
+derivative at S = 234.7 (``build/lc/layout/3_place.def``, run 024_lc), against
+the plan's estimates:
 
 ===================  =========  =========  =====  ===========  ===================================
 Region               Free       Cells      Fill   Plan's       Largest units (um2)
                      (um2)      (um2)             estimate
 ===================  =========  =========  =====  ===========  ===================================
-North band           6,044      2,937      48.6%  about 60%    detector 1,527, warp 554, matcher
-(x 0 to 0.5 S,                                                 311, feature wrappers 460
+North band           6,044      2,948      48.8%  about 60%    detector 1,377, warp 755, matcher
+(x 0 to 0.5 S,                                                 316, feature wrappers 460
 y 0.55 S to S)
-South arm, west 40%  9,379      4,905      52.3%  about 42%    fitter 1,951, detector 1,102,
-                                                               front end 848, warp 452
-South arm, east 60%  13,155     6,837      52.0%  --           warp 5,924, ``u_ref`` 329, front
-                                                               end 281
+South arm, west 40%  9,379      4,960      52.9%  about 42%    fitter 1,787, detector 1,266,
+                                                               front end 866, warp 458
+South arm, east 60%  13,155     6,772      51.5%  --           warp 5,701, ``u_ref`` 331, front
+                                                               end 263
 ===================  =========  =========  =====  ===========  ===================================
 
-The detector keeps 58% of its cells in the north band, below and between the
-feature SRAMs, and 42% beside ``u_lb`` (its line-buffer side); the fitter lies
-wholly in the south arm's west part beside ``u_corr``; 85% of the warp evaluator
-lies in the south arm's east 60%, and 8% reaches up under ``u_feat1`` at the
+The detector keeps 52% of its cells in the north band, below and between the
+feature SRAMs, and 48% beside ``u_lb`` (its line-buffer side); the fitter lies
+91% in the south arm's west part beside ``u_corr``; 82% of the warp evaluator
+lies in the south arm's east 60%, and 11% reaches up under ``u_feat1`` at the
 notch's corner. The plan expected the north band fuller (about 3,600 um2) and the
 south arm's west part emptier; placement spread the three regions evenly, at 49
-to 52%, which is the finding's aim (no region over-filled). On the routed layout
-the fills are 49.8%, 53.9% and 53.0%. The floorplan check of the derivative holds
+to 53%, which is the finding's aim (no region over-filled). On the routed layout
+the fills are 50.0%, 54.5% and 52.7%. The floorplan check of the derivative holds
 every region to 70% and each planned unit (detector and matcher in the north band,
 fitter and model table in the south arm's west part, warp evaluator and output in
 its east part) to at least half of its cells in its region.
@@ -1060,66 +1065,65 @@ Timing at 833 ps
 ~~~~~~~~~~~~~~~~
 
 The flow met setup at 833 ps on the first layout of every size tried (+7.1 to
-+32.3 ps in its own timer after routing, sign-off +30.2 ps at 234.5 um), with
-LVT and RVT sizing alone: the SLVT swap found no failing path and changed no
-cell. So no closure attempt beyond the flow was needed, and the derivative is
-signed off at 833 ps. Sign-off of the release layout (run 019_lc) reads +37.7 ps
-of setup at SS in ``func`` and +6.9 ps of hold at FF. ``make lc-timing-classes
-PATHS_WINDOW=400`` times the routed layout with sign-off's SS parasitics and
-sorts every endpoint within 400 ps of failing into the classes of release 1.2's
-table, with the load stream's hops split out (a hop's worst endpoint, whichever
-way the path runs):
++32.3 ps in its own timer after routing), with LVT and RVT sizing alone: the SLVT
+swap found no failing path and changed no cell. So no closure attempt beyond the
+flow is needed, and the derivative is signed off at 833 ps. Sign-off of the
+release layout (run 024_lc) reads +30.9 ps of setup at SS in ``func`` and +6.9 ps
+of hold at FF. ``make lc-timing-classes PATHS_WINDOW=400`` times the routed
+layout with sign-off's SS parasitics and sorts every endpoint within 400 ps of
+failing into the classes of release 1.2's table, with the load stream's hops split
+out (a hop's worst endpoint, whichever way the path runs):
 
 ======================================  ======  =======  =====================  ==================================================
 Class                                   Ends    Worst    Worst path: cell,      Worst path
                                         <400    (ps)     wire, skew (ps)
 ======================================  ======  =======  =====================  ==================================================
-Fitter divider, scorer and control      1,531   +37.7    701.3, 12.6, -30.5     ``u_fitter.read_data[1]`` to ``u_scorer.p2_low[18]``
-Fitter multiplier and accumulator       263     +45.7    726.2, 3.5, -5.5       ``u_mac.prod_low3[14]`` to ``u_mac.prod4[35]``
-Warp control, fetch and load            3,798   +50.9    673.6, 15.3, -42.0     ``u_out.gain_byte[1]`` to ``u_out.operand_addend[1]``
-Warp lanes' multiply-add trees          2,864   +55.2    698.8, 6.2, -12.7      vertical lane 0, tap 5 to ``part_q[110]``
-Others (detector and the rest)          3,876   +56.7    684.6, 28.6, -18.1     ``u_nms.check_score[1]`` to ``u_nms.fill_beaten[14]``
-Port paths                              643     +57.1    167.0, 21.5, -         ``m_axis_tready`` to ``u_output.rd_ptr``
-Registered output ready, stall fan-out  49      +96.9    610.6, 19.2, -43.3     ``u_out.stall`` to ``u_vgroup.stall_copy_v``
-Load stream: out of ``u_load_far``      171     +106.9   549.7, 22.6, -68.5     ``u_load_far.spare_valid`` to a warp clock gate
-Load stream: within a stage             446     +124.5   582.5, 34.4, -34.1     inside ``u_load_near``'s skid buffer
-Load stream: into ``u_load_near``       7       +258.6   487.6, 7.2, -29.7      ``u_load_far.spare_valid`` back to ``u_load_near``
-Shear-parameter broadcast               74      +266.8   498.9, 4.9, -12.4      ``u_seq.bc_alpha[12]`` to ``u_hgroup.model_sum[66]``
+Warp lanes' multiply-add trees          3,184   +30.9    740.4, 5.0, -10.4      horizontal lane 0, tap 4 to ``part_q[41]``
+Fitter divider, scorer and control      1,466   +33.1    736.6, 4.3, -7.6       ``u_scorer.ky[8]`` to ``u_scorer.hy[23]``
+Others (detector and the rest)          3,777   +35.9    731.3, 2.6, -5.7       ``u_sad.part[0][0]`` to ``u_sad.distance[8]``
+Fitter multiplier and accumulator       264     +36.3    714.1, 12.8, -7.8      ``u_mac.half_a2[2]`` to ``u_mac.prod_mid3[22]``
+Port paths                              642     +41.1    87.3, 21.5, -          ``m_axis_tready`` to a clock gate's enable
+Warp control, fetch and load            3,751   +80.3    682.8, 6.5, -18.6      ``u_out.gain_phase[1]`` to ``u_out.operand_target[1]``
+Load stream: within a stage             489     +111.3   620.3, 11.9, -39.1     ``u_hgroup.row_rd[0]`` to ``u_load_far.spare_valid``
+Load stream: out of ``u_load_far``      105     +152.3   610.2, 5.8, -20.1      ``u_load_far.main_valid`` to ``u_load.slot_busy[0]``
+Registered output ready, stall fan-out  126     +154.3   563.0, 23.6, -35.8     ``u_out.stall`` to ``u_out.gain[3][56]``
+Load stream: into ``u_load_near``       4       +180.6   570.3, 10.7, -25.6     ``u_frontend.status_valid`` to ``u_load_near``
+Shear-parameter broadcast               77      +230.3   526.6, 8.9, -17.2      ``u_seq.bc_beta[9]`` to ``u_hgroup.model_sum[66]``
 Load stream: ``u_load_near`` to         0       >400     -                      -
 ``u_load_far``
 SRAM reads                              0       >400     -                      -
 ======================================  ======  =======  =====================  ==================================================
 
-Every class is set by cell delay; wires take at most 6% of a worst register
-path's data delay (11% on the port path). Global placement put both load-stream
-stages in the middle of the crossing (their registers between x 55 and 143 um,
-the front end to the west and ``u_src``, ``u_ref`` to the east), so the hop
-between them is short and the longest hop, out of ``u_load_far`` into the warp
-evaluator, keeps 107 ps; no hop comes near what it can carry at SS. The stall's
-fan-out keeps 97 ps (203 ps in release 1.2, whose warp evaluator reached further
-into the west arm), and the shear parameters 267 ps.
+Every class is set by cell delay; wires take at most 4% of a worst register
+path's data delay (20% on the port path). Global placement put both load-stream
+stages in the middle of the south arm's west part (their registers between x 49
+and 108 um, beside the front end, with ``u_src`` and ``u_ref`` to the east), so
+the hop between them is short and the longest hop, out of ``u_load_far`` into the
+warp evaluator, keeps 152 ps; no hop comes near what it can carry at SS. The
+stall's fan-out keeps 154 ps (203 ps in release 1.2), and the shear parameters
+230 ps.
 
 Sign-off of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff/gme_lc.toml`` gives SIGNOFF PASS on the 234.7 um layout, the rtl check
-included, in a plain run, with ``--record`` (which wrote the derivative's rows in
-``runs/signoff.csv``) and with ``--release`` (run 019_lc). ``make signoff`` from
-a clean checkout of commit 9a0aa48 runs release 1.2's, release 1.3.1's and the
-derivative's sign-offs with every own check of each (``make lc-signoff`` runs the
-derivative's: floorplan at the end with regions and feed points, SLVT, scan
-shift, equivalence, reset X, port skew, the sequencer's properties on the patched
-copy, the views with the abstract's read-back, the model check and the hand-off
-check, and the renamed views' check and read-back) and ended with no failure:
-release 1.2 SIGNOFF PASS, release 1.3.1 SIGNOFF OPEN on its 'tool:' row alone,
-release 2.0 SIGNOFF PASS (run 020_release).
+``signoff/gme_lc.toml`` gives SIGNOFF PASS on the 234.7 um layout of release
+1.5's netlist, the rtl check included, with ``--record`` (which wrote the
+derivative's rows in ``runs/signoff.csv``) and with ``--release`` (30 passed,
+record 18 of 18; run 024_lc). ``make lc-signoff`` runs the derivative's sign-off
+and every own check: floorplan at the end with regions and feed points, SLVT,
+scan shift, equivalence with release 1.5's RTL, reset X, port skew, the
+sequencer's properties on release 1.5's sources, the views with the abstract's
+read-back, the model check and the hand-off check, and the renamed views' check
+and read-back; all passed. The bench's ``bank_hold`` run (``eco/README.rst``,
+Bank-hold mends) passes on the derivative, and ``make lc-bank-hold-try`` sees it
+fail under the derivative's configuration on release 1.3's RTL with release
+1.5's bench, the derivative's sources before the mends.
 
 Re-implementation of the standard macro (release 1.4)
 -----------------------------------------------------
 
 Release 1.3.1 is the standard cores' only macro with release 1.3's function,
-and its sign-off stays OPEN on the rtl check's 'tool:' row; release 2.0 signs
-that function off for the large-cache cores alone. Release 1.4 lays release
+and its sign-off stays OPEN on the rtl check's 'tool:' row. Release 1.4 lays release
 1.3's sources out anew on release 1.2's outline, as a replacement for release
 1.2's macro in the standard cores, and signs it off. It is a new implementation
 of every layer, not an ECO: the footprint, the pins, the supply connection and

@@ -1,6 +1,57 @@
 Brezno-GME releases
 ===================
 
+Release 2.0
+-----------
+
+Release 2.0 of Brezno-GME is commit a87c639: the second hard macro, ``gme_lc``, for the
+encoder-core variant whose larger reference cache takes a notch of 0.50 W x 0.45 H of the bounding
+box. It is release 1.5's function (release 1.2's frozen RTL with the ``min_inliers`` patch and the
+bank-hold mends of ``eco/`` applied to a copy, which ``make r15-src`` writes), laid out anew on a
+square box of 234.7 um (55,084 um2, the locked goal 57,500) with the notch at x 117.35 to 234.7 and
+y 129.085 to 234.7 um, at 833 ps in ``func`` and 4.0 ns in ``shift``, with release 1.2's ports, pin
+edges and order, port budgets, drivers, loads, constraints, scan and crossings (plan, Derivative of
+release 2.0). Every hand-off view names the cell ``gme_lc`` (LEF macro, Liberty cell, GDS top
+structure, netlist module, constraints' design), so that one chip library holds it beside the
+standard cores' ``gme``; the views are committed in ``views/lc`` (integration notes, Release 2.0).
+Its layout and views replace those of commit 9a0aa48 (run 019_lc), which had release 1.3's function;
+the abstract is unchanged.
+
+- A ``CONFIG`` that waits for a bank holding another tag aborts that tag's luma frame in progress, so
+  a frame whose last row is lost or never sent no longer stalls the input until reset; a ``CONFIG``
+  that waited gets its field check (code 2) once the bank is free.
+- After a tag's ``FRAME_END``, its ``MODEL``, ``SOURCE``, ``WINDOW`` and ``FRAME_END`` packets are code
+  2, so no pass, gain or configuration read of one tag meets the bank's next tag (interface notes,
+  FRAME_END; the same interface as release 1.5).
+- ``scan_en`` stays untimed, a listed miss: both modes hold it by case analysis, so no path from it is
+  timed and the models carry no arc for it (release 1.5 times it).
+
+``signoff/gme_lc.toml`` gives **SIGNOFF PASS**, the rtl check included (7 of 7 items), with
+``--record`` and with ``--release`` (30 passed, record 18 of 18; run 024_lc): setup +30.9 ps at
+SS, hold +6.9 ps at FF, 52.73% utilization, 0% SLVT, 2.39% static IR drop on VSS and 1.15% on VDD,
+port registers within 15.3 ps of the mean clock arrival, and every own check passing; the bench's
+``bank_hold`` run passes, and ``make lc-bank-hold-try`` sees it fail on release 2.0's sources before
+the mends. No ECO or metal-change script was made for this layout. Releases 1.2, 1.3.1, 1.4 and 1.5 are unchanged (routed
+DEF MD5 35467e01453c, 238b91736e18, bbc9b5c649fa and 1dea20d276fe).
+
+======================================  ==========================  ==========================
+Figure                                  Release 2.0 (run 024_lc)    Release 2.0 before (019_lc)
+======================================  ==========================  ==========================
+Function                                release 1.5's               release 1.3's
+``scan_en``                             untimed                     untimed
+Routed DEF MD5                          a6271d8d7066                93bebac89614
+Setup slack, SS, func                   +30.9 ps                    +37.7 ps
+Hold slack, SS / TT / FF                +26.9 / +14.0 / +6.9 ps     +27.8 / +15.6 / +6.9 ps
+Synthesized cells, registers            75,110, 24,153              75,193, 24,152
+Placed cells                            81,101                      81,186
+Utilization                             52.73%                      52.6%
+Power at TT, workload, 833 ps           32.88 mW                    32.81 mW
+IR drop, VSS                            2.39%                       2.43%
+Mean insertion, SS / FF                 284.5 / 173.2 ps            283.2 / 172.7 ps
+rtl check                               7 of 7 items                7 of 7 items
+Cycles a block (workload, ready low)    65.7, 65.7                  65.7, 65.7
+======================================  ==========================  ==========================
+
 Release 1.5
 -----------
 
@@ -31,9 +82,9 @@ at SS and the worst hold +30.6 ps at FF. Its abstract and models give release 1.
 and every own check passes. One ``make r15-signoff`` from a clean checkout of the release commit
 rebuilt release 1.2's start and release 1.5's layout byte for byte (DEF MD5 1dea20d276fe) and gave the
 same verdict, every own check passing; CI passed 31 of 31 steps on it in 15 minutes. Releases 1.2,
-1.3.1, 1.4 and 2.0 are unchanged (routed DEF MD5
-35467e01453c, 238b91736e18, bbc9b5c649fa and 93bebac89614) and keep release 1.3's function (1.2: its
-own) and ``scan_en`` untimed.
+1.3.1 and 1.4 are unchanged (routed DEF MD5 35467e01453c, 238b91736e18 and bbc9b5c649fa) and keep
+release 1.3's function (1.2: its own) and ``scan_en`` untimed; release 2.0 takes release 1.5's function
+in a layout of its own (above).
 
 ======================================  ==========================  ==========================
 Figure                                  Release 1.5 (run 023_r15)   Release 1.4 (run 021_r14)
@@ -88,43 +139,6 @@ Power at TT, workload, 833 ps           33.00 mW                    32.96 mW
 IR drop                                 1.39%                       1.37%
 Mean insertion, SS / FF                 288.7 / 179.6 ps            296.7 / 178.4 ps
 rtl check                               7 of 7 items                open, 'tool:'
-Cycles a block (workload, ready low)    65.7, 65.7                  65.7, 65.7
-======================================  ==========================  ==========================
-
-Release 2.0
------------
-
-Release 2.0 of Brezno-GME is commit 9a0aa48: a second hard macro, ``gme_lc``, for the
-encoder-core variant whose larger reference cache takes a notch of 0.50 W x 0.45 H of the bounding
-box. It is release 1.3's function (release 1.2's frozen RTL with the ``min_inliers`` patch of
-``eco/`` applied to a copy), laid out anew on a square box of 234.7 um (55,084 um2, the locked goal
-57,500) with the notch at x 117.35 to 234.7 and y 129.085 to 234.7 um, at 833 ps in ``func`` and
-4.0 ns in ``shift``, with release 1.2's ports, pin edges and order, port budgets, drivers, loads,
-constraints, scan and crossings (plan, Derivative of release 2.0). Every hand-off view names the cell
-``gme_lc`` (LEF macro, Liberty cell, GDS top structure, netlist module, constraints' design), so that
-one chip library holds it beside release 1.3.1's ``gme``; the views are committed in ``views/lc``
-(integration notes, Release 2.0).
-
-``signoff/gme_lc.toml`` gives **SIGNOFF PASS**, the rtl check included (run 019_lc), with setup
-+37.7 ps at SS, hold +6.9 ps at FF, 52.6% utilization, 0% SLVT, 2.43% static IR drop and port
-registers within 10.7 ps of the mean clock arrival; ``signoff run signoff/gme_lc.toml --release``
-on the same tree gives SIGNOFF PASS, and ``--record`` wrote the derivative's rows in
-``runs/signoff.csv``. One ``make signoff`` from a clean checkout of the release commit (run
-020_release) ran the three configurations and every own check and ended with no failure: release 1.2
-SIGNOFF PASS, release 1.3.1 SIGNOFF OPEN on its 'tool:' row alone, release 2.0 SIGNOFF PASS.
-Releases 1.2 and 1.3.1 are unchanged (routed DEF MD5 35467e01453c and 238b91736e18).
-
-======================================  ==========================  ==========================
-Figure                                  Release 2.0 (run 019_lc)    Release 1.3 (run 016)
-======================================  ==========================  ==========================
-Box, notch                              234.7 um, 0.50 W x 0.45 H   222.75 um, 0.40 W x 0.35 H
-Setup slack, SS, func                   +37.7 ps                    +7.5 ps
-Hold slack, SS / TT / FF                +27.8 / +15.6 / +6.9 ps     +21.9 / +15.4 / +8.5 ps
-Synthesized cells, registers            75,193, 24,152              75,193, 24,152
-Placed cells                            81,186                      81,477
-Utilization                             52.6%                       52.8%
-Power at TT, workload, 833 ps           32.81 mW                    32.96 mW
-IR drop                                 2.43%                       1.37%
 Cycles a block (workload, ready low)    65.7, 65.7                  65.7, 65.7
 ======================================  ==========================  ==========================
 
@@ -352,7 +366,7 @@ Pictures of the other layouts
    :alt: Floorplan of the derivative's routed layout
 
 ``make doc/layout_lc.png`` draws release 2.0's routed DEF, the derivative ``gme_lc`` (234.7 x 234.7
-um box, notch 0.50 W x 0.45 H; runs 019_lc and 020_release): the six SRAMs by instance name, the
+um box, notch 0.50 W x 0.45 H; run 024_lc): the six SRAMs by instance name, the
 standard cells coloured by unit and the ports, without routing. The cell name in its title is the
 layout's, ``gme``, under which sign-off reads it (the hand-off views are renamed ``gme_lc``).
 
@@ -386,11 +400,12 @@ README gives one line each).
   a new layout must be measured again (plan, Release 1.5, Layout). Its worst setup path is now the
   ``m_axis_tready`` port path (+13.7 ps), whose register clocks 46.5 ps before the reference's late
   arrival.
-- Releases 1.2 to 1.4 and 2.0 keep the front-end faults that release 1.5 mends: a frame whose last
+- Releases 1.2 to 1.4 keep the front-end faults that releases 1.5 and 2.0 mend: a frame whose last
   luma row is lost or never sent stalls the input at the next ``CONFIG`` for its bank, and a tag's
-  packets after its ``FRAME_END`` can meet the bank's next tag. They hold ``scan_en`` in both modes,
-  so no path from it is timed and their models carry no arc for it. Release 2.0 is not laid out again
-  with the mends.
+  packets after its ``FRAME_END`` can meet the bank's next tag.
+- Releases 1.2 to 1.4 and 2.0 hold ``scan_en`` in both modes, so no path from it is timed and their
+  models carry no arc for it (a miss against the port budgets; release 1.5 times it). A top that
+  shifts release 2.0's chains must time ``scan_en`` to the macro's pins itself.
 - Release 1.5's models are checked against the block at the functional period, where ``scan_en``'s
   setup slack is negative in both (-249.3 ps at SS), since the port is timed only at the shift clock.
 
@@ -406,14 +421,17 @@ README gives one line each).
   release 1.2's; the models' arcs and the abstract's obstructions are new, and the top must re-time
   its interface with the new views.
 - Release 2.0's units are placed by global placement from the macros, pins and data flow, without
-  regions. The detector keeps 58% of its cells in the north band and 42% beside ``u_lb``; the north band
-  is 49.8% full against the plan's estimate of about 60%, the south arm's west part 53.9% against about
+  regions. The detector keeps 52% of its cells in the north band and 48% beside ``u_lb``; the north band
+  is 50.0% full against the plan's estimate of about 60%, the south arm's west part 54.5% against about
   42% (routed layout; plan, Regions). The region table gives a cell without a unit name the unit of most
   of its neighbours, so the split by unit is an estimate; the fills by region are exact.
-- Release 2.0's static IR drop is 2.43% on VSS, nearer the 3% bar than release 1.2's 1.37%: the notch
+- Release 2.0's static IR drop is 2.39% on VSS, nearer the 3% bar than release 1.2's 1.37%: the notch
   leaves 12 VSS feed points (14 in release 1.2).
-- Release 2.0's rtl check passes on its layout, but run 019_lc saw the same check fall back on the
-  234.5 um layout of the same netlist; a new layout of the derivative must be checked again.
+- Release 2.0's rtl check passes on its layout (run 024_lc), but the same check falls back on some
+  layouts of release 1.3's and release 1.5's netlists (the 234.5 um try of run 019_lc, release 1.5's
+  release layout); a new layout of the derivative must be checked again.
+- Release 2.0's hand-off constraints read hold at FF 0.59 ps better than sign-off and setup at FF 0.78
+  ps better (8 of 8 figures within the 1 ps allowed; run 024_lc).
 - The derivative's hand-off views are renamed after sign-off, which reads the layout as ``gme``; that
   they equal what sign-off judged rests on the rename check (each view differs by the name alone).
 - Release 1.3.1's rtl check (open, 'tool:' in ``signoff/pending``; run 018_release). The ECO's worst setup path is release
@@ -505,13 +523,15 @@ r14-TARGET`` and ``make lc-TARGET`` make any target below with release 1.5's, re
    * - ``make eco-test``, ``make eco-compare``
      - the ECO's model tests and sign-off of its sources and bench; the cycle comparison of its RTL with release 1.2's
    * - ``make lc-TARGET``
-     - release 2.0: TARGET with the derivative's settings, in ``build/lc`` (``lc-layout``, ``lc-check-floorplan-final``, ``lc-views``, ``lc-signoff`` and so on)
+     - release 2.0: TARGET with the derivative's settings on release 1.5's sources, in ``build/lc`` (``lc-layout``, ``lc-check-floorplan-final``, ``lc-views``, ``lc-signoff`` and so on)
    * - ``make lc-renamed-views``, ``make lc-commit-views``
      - release 2.0's views renamed to ``gme_lc``, checked against the flow's views and read back, and their copy into ``views/lc/``
    * - ``make lc-feed-points``, ``make lc-feed-points-try``
      - the derivative's feed points written from its outline into ``signoff/gme_lc.toml``; the floorplan check seen to fail on a point in the notch and one off its strap
    * - ``make rename-check-try``
      - the rename check seen to pass on renamed copies and to fail on copies that still name ``gme`` or differ beyond the name
+   * - ``make lc-bank-hold-try``
+     - the bench run ``bank_hold`` seen to fail under release 2.0's configuration on release 1.3's RTL with release 1.5's bench and cases (release 2.0's sources before the bank-hold mends)
    * - ``make doc/layout_lc.png``
      - the picture of the derivative's routed layout
    * - ``make r14-start-check``

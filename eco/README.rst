@@ -2,9 +2,9 @@ Source changes on the frozen design
 ===================================
 
 The frozen design's sources (release 1.2's) stay as they are. Each later function is a patch in this
-folder, applied to a copy of them: ``min_inliers.patch`` gives release 1.3 (and so releases 1.3.1, 1.4
-and 2.0), and ``bank_release.patch``, applied on top of release 1.3's copy, gives release 1.5 (Bank-hold
-mends, below).
+folder, applied to a copy of them: ``min_inliers.patch`` gives release 1.3 (and so releases 1.3.1 and
+1.4), and ``bank_release.patch``, applied on top of release 1.3's copy, gives release 1.5 and release
+2.0 (Bank-hold mends, below).
 
 Minimum-inlier ECO
 ==================
@@ -117,14 +117,14 @@ The layout step
 (35467e01453c), and ``make eco-signoff`` signs the result off with ``signoff/gme_eco.toml``. The plan
 (Functional ECO of release 1.3) describes the steps, and run 016_eco records the trials and figures.
 
-Bank-hold mends (release 1.5)
-=============================
+Bank-hold mends (releases 1.5 and 2.0)
+======================================
 
 ``bank_release.patch`` changes when a configuration bank stops holding its tag, in the front end, the
 reference model, the interface notes and the decisions, and adds the bench run ``bank_hold``. ``make
 r15-src`` copies release 1.3's patched copy (``build/eco/src``) to ``build/r15/src``, applies the patch
 there and writes ``build/r15/design.json``; the bench copy reads its cases from
-``build/r15/src/tests/cases``. The patch is a plain ``git diff`` of a working copy of release 1.3's
+``build/r15/src/tests/cases``. Release 1.5 and release 2.0 both read this copy. The patch is a plain ``git diff`` of a working copy of release 1.3's
 sources with the change.
 
 The rules
@@ -188,6 +188,9 @@ with the abort but the old field check              fails: CONFIG 62 with hyps 0
                                                     in segment 2
 release 1.5's                                       passes
 ==================================================  =========================================
+
+On release 2.0's configuration, ``make lc-bank-hold-try`` (in CI) runs ``bank_hold`` alone on release
+1.3's RTL with release 1.5's bench and cases, and sees it stall in segment 0 (run 024_lc).
 
 The model's own tests gain three cases (``BankHoldTest``), each seen to fail on release 1.3's model.
 Every earlier run's input and expected files are unchanged by the new model, and all twelve runs pass

@@ -31,4 +31,5 @@ Run                   Date        Commit or netlist                             
 021_r14               2026-12-26  f004bd6 to baa8fac, 1.4, 75,193 cells         routed GDS 222.75, sign-offs    +21.5 ps (+28.2)   0        +8.0 ps (+8.2)   1 edge        0    15,063            52.74%
 022_release           2026-12-27  cb2a453, clean clone, 1.2, ECO, 2.0, 1.4      make signoff, four sign-offs    +21.5 ps (+28.2)   0        +8.0 ps (+8.2)   1 edge        0    15,063            52.74%
 023_r15               2026-12-27  804706c to 453089f, 1.5, 75,110 cells         2 routed GDS 222.75, sign-offs  +13.7 ps (+13.7)   0        +8.8 ps (+8.3)   4 edges       0    15,051            52.70%
+024_lc                2026-12-27  9173405 to a87c639, 2.0, 75,110 cells         routed GDS 234.7, sign-offs     +22.8 ps (+30.9)   0        +8.4 ps (+6.9)   11 edges      0    15,069            52.73%
 ====================  ==========  ============================================  ==============================  =================  =======  ===============  ============  ===  ================  =============
