@@ -1117,7 +1117,9 @@ read-back, the model check and the hand-off check, and the renamed views' check
 and read-back; all passed. The bench's ``bank_hold`` run (``eco/README.rst``,
 Bank-hold mends) passes on the derivative, and ``make lc-bank-hold-try`` sees it
 fail under the derivative's configuration on release 1.3's RTL with release
-1.5's bench, the derivative's sources before the mends.
+1.5's bench, the derivative's sources before the mends. ``make lc-signoff`` from a
+clean checkout of commit a87c639 rebuilt the layout (DEF MD5 a6271d8d7066) and
+the committed views byte for byte and gave the same verdict (run 024_lc).
 
 Re-implementation of the standard macro (release 1.4)
 -----------------------------------------------------

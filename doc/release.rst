@@ -31,7 +31,10 @@ the abstract is unchanged.
 SS, hold +6.9 ps at FF, 52.73% utilization, 0% SLVT, 2.39% static IR drop on VSS and 1.15% on VDD,
 port registers within 15.3 ps of the mean clock arrival, and every own check passing; the bench's
 ``bank_hold`` run passes, and ``make lc-bank-hold-try`` sees it fail on release 2.0's sources before
-the mends. No ECO or metal-change script was made for this layout. Releases 1.2, 1.3.1, 1.4 and 1.5 are unchanged (routed
+the mends. One ``make lc-signoff`` from a clean checkout of the release commit rebuilt the layout
+(DEF MD5 a6271d8d7066) and the five committed views byte for byte and gave the same verdict, record
+18 of 18, every own check passing; CI passed 32 of 32 steps on commit 41bbc08 in 21 minutes. No ECO
+or metal-change script was made for this layout. Releases 1.2, 1.3.1, 1.4 and 1.5 are unchanged (routed
 DEF MD5 35467e01453c, 238b91736e18, bbc9b5c649fa and 1dea20d276fe).
 
 ======================================  ==========================  ==========================

@@ -153,6 +153,23 @@ registers, 655 s. Both rows stay in ``signoff/pending``.
 Clean run and CI
 ----------------
 
-CI (``.ci/run``) passed 32 of 32 steps in 19 minutes on commit 9173405 (the settings and CI of this
-change) from a clean clone with an empty HOME, beside the ``--release`` run; the ``lc_bank_hold`` step
-took 40 s.
+Commit a87c639 was cloned into an empty folder, with ``build`` an empty folder beside it, and ``make
+lc-signoff`` was run once on 2026-12-27 from 14:40 to 15:35 (54 minutes, 8 threads, beside CI for 21
+of them). It built release 1.3's and release 1.5's patched copies, synthesized release 1.5's sources
+(no release 1.5 build was there to take results from), laid the derivative out with the release
+layout's routed DEF MD5 (a6271d8d7066), wrote the five committed views byte for byte, and gave the
+same verdict with the record compared:
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  gatesim      24 of 24 items passed, 2165 s
+   PASS  rtl          7 of 7 items passed, 2866 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS gme-lc: 30 passed; not applicable: frozen, antenna, levels, faults
+   handoff-check: PASS: 8 of 8 figures within 1.0 ps
+   signoff: sign-off and project checks ran, none failed
+
+CI (``.ci/run``) passed 32 of 32 steps from a clean clone with an empty HOME on commit 9173405 (the
+settings and CI of this change; 19 minutes, beside the ``--release`` run) and on commit 41bbc08 (the
+records and documents; 21 minutes, beside the clean run); the ``lc_bank_hold`` step took 40 and 30 s.

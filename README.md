@@ -56,7 +56,8 @@ the six SRAMs, the standard cells coloured by unit, the ports; logic between reg
   tag).
 - No ECO or metal-change script was made for release 2.0's new layout; none stays in the tree for it.
 - Release 2.0 is commit a87c639 and release 1.5 commit 453089f; figures come from run 024_lc
-  (release 2.0) and run 023_r15 (release 1.5; the same in its clean run of
+  (release 2.0; the same in its clean run of `make lc-signoff` on a87c639, which rebuilt the layout
+  and views byte for byte) and run 023_r15 (release 1.5; the same in its clean run of
   `make r15-signoff` on 453089f).
 
 Weaknesses, each with its detail:
@@ -104,8 +105,8 @@ its floorplan check, early sign-off, equivalence, reset X and properties, the EC
 comparison, release 1.5's sources with their model tests and bench, and the flows of releases 2.0,
 1.4 and 1.5 through placement side by side with their floorplan checks, early sign-offs and the
 tries that see their own checks fail on bad input (release 2.0's `bank_hold` try among them).
-On commit 9173405 it passed all 32 steps in 19 minutes from a clean clone with an empty HOME,
-beside a sign-off (run 024_lc).
+On commit 41bbc08 it passed all 32 steps in 21 minutes from a clean clone with an empty HOME,
+beside a sign-off (run 024_lc); the later commits change records and documents only.
 
 ## Layout of the repository
 
